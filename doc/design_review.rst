@@ -1,0 +1,248 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings on the plan and their coverage
+.. ----------------------------------------------------------------------
+
+==========================
+Argyle-SER design review
+==========================
+
+.. sectnum::
+
+
+Plan review
+===========
+
+Before any design work the plan was reviewed by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and reported only faults that
+they could show with a failing case. A finding is high when the link hangs,
+loses data without a count or cannot recover without a reset, and medium when
+a target or a rule is missed in a way that a change of the plan repairs. The
+plan was fixed as shown, and the Argyle-SER link layer specification states
+the result.
+
+The findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A tap update arrives while the tap engine is part-way through its
+       serial recomputation, and a start word brought forward by a NAK makes
+       the FIR load a mix of old and new shadow taps. A shadow written one
+       cycle before the load is not timed by the setup-2 path.
+     - high
+     - Ready rises two cycles after the last shadow write, no shadow is
+       written while ready is set, and a swap happens only at a start word
+       with ready set.
+     - RTL assertion on shadow stability in every bench run, ``+test=taps``
+     - not yet run
+   * - R2
+     - A register read response sent in an unnumbered frame is corrupted on
+       the line, and no NAK can name it.
+     - medium
+     - Control frames are numbered and stored like data frames and written
+       through the framer.
+     - ``+test=read_lost``, ``model/messages.m``
+     - not yet run
+   * - R3
+     - With the output delay against the ideal clock, stage 2 of the
+       pass-through needs 350 x 1.05 + 103 + 45 = 515.5 ps against 420 ps.
+     - medium
+     - Port delays count from the mean clock arrival, the core port registers
+       are balanced to one arrival, and both stages sit within about 20 um of
+       their pins.
+     - Sign-off port budgets and port skew in ``func`` at both corners, CI
+       floorplan check of the stage positions
+     - not yet run
+   * - R4
+     - M7 is vertical in ASAP7, so the planned east to west ``core_clk`` trunk
+       on M7 cannot be routed.
+     - medium
+     - Trunk on M6, branches on M5.
+     - Sign-off clock skew and insertion of the routed run, CI floorplan check
+       of routing layers
+     - not yet run
+   * - R5
+     - Four macros of 16.72 um and three pin channels of 8 um need 90.9 um,
+       and the centre band was 80 um.
+     - medium
+     - The centre band is at least 91 um, and the region widths are set from
+       the first synthesis.
+     - CI floorplan check of macro placement and channels
+     - not yet run
+   * - R6
+     - After a core reset alone the sequence numbers restart at 0 while the
+       deserializer expects its old next number, and a stale cumulative ACK
+       can free up to 72 slots of new frames.
+     - high
+     - A restart frame sets the deserializer's base, and every ACK or NAK
+       outside the window or before the restart is acknowledged is ignored.
+     - ``+test=restart``, ``model/messages.m``
+     - not yet run
+   * - R7
+     - A lane reset shorter than one core period, or one given while the core
+       clock is slow or stopped, never reaches the read side, and stale
+       pointers deliver old words.
+     - high
+     - Each side of every elastic buffer has its own reset synchronizer,
+       asserted by either port and released in its own clock, and ready comes
+       from it.
+     - ``+test=resets``
+     - not yet run
+   * - R8
+     - After symbol lock the descrambler is reset only at the next SR, up to
+       512 blanking starts later, and the words in between enter numbered
+       frames with wrong data.
+     - medium
+     - A lane is valid from the first SR after lock, and the deskew locks
+       only when all four lanes are valid.
+     - ``+test=lock_mid``
+     - not yet run
+   * - R9
+     - During a replay of U frames the lanes add 0.9U frames, so the slots
+       overflow above U = 36 with no stated behaviour. A 4 us round trip
+       would need 120 slots.
+     - medium
+     - The round trip is bounded at 36 frames (2.16 us), a window limit
+       (default 36, at most 71) stops new frames, and with no free slot the
+       framer drops a frame, counts it and resumes at the next line start.
+     - ``+test=window``, ``model/messages.m``
+     - not yet run
+   * - R10
+     - The bench sees only the ports, so the planned bench assertion on the
+       shadow taps cannot be written, and the multicycle path is unproved.
+     - medium
+     - The assertion is in the RTL, the directed test drives tap writes
+       against frame boundaries from the ports, and the exception has a
+       written reason that cites the STA guide's multicycle-path procedure.
+     - As R1, sign-off timing exceptions check
+     - not yet run
+   * - R11
+     - 7,500 um2 of cells and 5,618 um2 of SRAM over a 200 x 133.3 um core is
+       49.2%, not 52%.
+     - medium
+     - The floorplan script computes the outline from the synthesized area at
+       52% and 3:2, 194.5 x 129.7 um at the estimate.
+     - CI floorplan check of utilization and aspect, outline at RTL freeze
+     - not yet run
+   * - R12
+     - With 72 frames unacknowledged the framer has no slot for the next
+       frame, and the plan allowed a window of 72.
+     - medium
+     - The framer starts a frame only into a free slot, and the window limit
+       is at most 71.
+     - ``+test=window`` with the limit at 71 and ACKs withheld,
+       ``model/pipeline.m``
+     - not yet run
+
+The budget review found no failing case in the acknowledgment latency (about
+55.4 ns in the worst case against 58.4 ns, so three core cycles spare), the
+SRAM bandwidth (0.93 word a cycle read and at most 0.84 written, against 1.0
+each), the slot count (2016 of 2048 entries, 4.32 us), the pin count (822
+ports and the scan ports at a 48 nm pitch), the pass-through across the
+island (about 220 ps unbuffered), the SRAM read path (about 330 ps with the
+10% derate), the clock periods and uncertainties, the SLVT share or the IR
+drop.
+
+
+Second review
+=============
+
+The plan was then read against the requirements a second time, and six cases
+were found by reasoning alone, with nothing run. All six held for the plan, and
+their fixes are part of the specification.
+
+The cases are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - A NAK for frame 40 cuts frame 50 at word 20. A deserializer that counts
+       60-word frames then mixes 20 old words with 40 new ones, and one that
+       searches for start words can be misled by pixel data equal to a start
+       word, NAK a good frame and repeat the same failure without end.
+     - high
+     - A frame in flight is always finished with its CRC and parity, and the
+       named frame starts at the next boundary. The latency limit is measured
+       for a NAK that arrives at a boundary.
+     - The bench's receiver finds frames only by counting words in every run,
+       ``+test=errors``, ``+test=collisions``, ``model/pipeline.m``
+     - not yet run
+   * - C2
+     - All 72 slots are held, and reads A and B arrive ahead of the only ACK
+       that could free a slot. A's response waits for a slot, B waits for the
+       register space at the head of the back-channel buffer, and the ACK
+       waits behind B, so the link hangs until a reset.
+     - high
+     - The link control takes every back-channel entry without waiting. Reads
+       go into a queue of four responses, and a read that finds it full is
+       refused and counted.
+     - ``+test=control_frames``, ``model/messages.m``
+     - not yet run
+   * - C3
+     - Frame 0 is sent shortly before a core reset and its ACK is still on the
+       way. The restart frame is also number 0, so the stale ACK 0 is taken as
+       its acknowledgment, and later stale ACKs free frames that were never
+       received. About one reset in seven is exposed.
+     - high
+     - After a core reset only fill frames are sent for 4096 core cycles, more
+       than the 2.16 us round trip and the back-channel latency, and every ACK
+       and NAK in that time is discarded. The restart frame follows, with a
+       window of 1 until it is acknowledged.
+     - ``+test=restart`` with a reset at sequence number 0 and stale ACKs in
+       flight, ``model/messages.m``
+     - not yet run
+   * - C4
+     - ``bc_rst_n`` falls just before a ``core_clk`` edge while the link
+       control reads the back-channel buffer. The asynchronous clear reaches
+       core logic inside its setup window, pointer bits clear on different
+       edges, and a stale entry is executed. Timing checks and zero-delay
+       simulation do not show it.
+     - high
+     - Each side's synchronized reset is retimed through two further flops
+       before any logic uses it, and a leader and follower handshake ensures
+       that no side clears its pointers while the other may still use them.
+     - ``+test=resets`` with resets at many phases in mid-traffic, sign-off
+       clock-domain crossing check
+     - not yet run
+   * - C5
+     - Two register reads during active video. Each control frame takes 56
+       write cycles in which no video is taken, so the lane buffers gain 11.3
+       entries per frame and reach 20.5 of 16, and pixels are lost mid-line
+       without a count.
+     - high
+     - A line buffer of 64 tokens sits between deskew and framer, and a
+       control frame starts only when it holds fewer than 8, so it reaches at
+       most 53.4.
+     - ``+test=control_frames`` with back-to-back reads during active lines
+       at the full lane rate and the largest skew
+     - not yet run
+   * - C6
+     - A 1280 x 800 picture at 24 bits leaves 48 bytes after 14,222 full
+       payloads, and nothing closes that frame, so its pixels and any read
+       response wait for the next picture. A dropped frame shifts every later
+       pixel, since frames carry no length or picture position.
+     - medium
+     - Data frames carry a valid count and line start and picture start
+       marks, are closed at each line end and loss of lock, and framing
+       resumes after a drop at the next line start.
+     - ``+test=workload`` with a 1280 x 800 picture, ``+test=window``,
+       ``+test=lock_mid``
+     - not yet run

@@ -1,0 +1,1305 @@
+.. ----------------------------------------------------------------------
+.. plan.rst
+.. Specification of the argyle_ser link layer
+.. ----------------------------------------------------------------------
+
+=====================================
+Argyle-SER link layer specification
+=====================================
+
+.. sectnum::
+
+
+Design overview and data flow
+=============================
+
+Argyle-SER (``argyle_ser``) is the forward-channel link layer of an automotive
+PAM4 display serializer. It is one flat ASAP7 block of about 50,000 placed
+cells and eight SRAM macros, timed at 1.0 GHz at the SS corner (0.63 V,
+100 C). Both PHYs are outside the block.
+
+Four eDP lanes enter on the west edge. Each lane is decoded and descrambled in
+its own clock and crosses into the core clock through an elastic buffer. The
+deskew aligns the four lanes, drops blanking and hands 32-bit tokens through a
+line buffer to the framer. The framer packs them into numbered frames with a
+CRC-32 and writes them into a replay buffer of eight 256x64 SRAMs. The transmit
+scheduler reads frames out, resends them after a negative acknowledgment, and
+sends fill frames when nothing else is ready. Each frame is encoded with
+RS(240,224), Gray-mapped to PAM4, precoded with 1/(1+D) mod 4 and filtered by a
+transmit FIR into sixteen 8-bit DAC codes per core cycle on the east edge.
+
+The display's deserializer answers on a 625 Mbps back channel, which enters on
+the east edge. It carries acknowledgments, tap-update requests and
+configuration packets that read and write the register space. A 256-bit bus of
+a neighbouring block passes north to south through two pipeline stages in the
+core clock.
+
+The data flow is shown below. ``link_ctrl`` passes register accesses to
+``csr`` and tap updates to ``tap_engine``, and exchanges slot and sequence
+state with the framer and the scheduler.
+
+::
+
+   laneN_data -> lane_rx -> lane_fifo -> deskew -> line_buffer -> framer
+                                                                    |
+                                                                    v
+                                        tx_scheduler <------- replay_buffer
+                                              |
+                                              v
+   dac_code <- tx_fir <- pam4_mapper <- rs_encoder
+                  ^
+                  |
+              tap_engine <- csr <- link_ctrl <- bc_fifo <- bc_rx <- bc_data
+
+   stream_in -> stream_pipe stage 1 -> stream_pipe stage 2 -> stream_out
+
+Rates
+-----
+
+The line carries 16 PAM4 symbols, or 32 bits, in every core cycle. The rates
+that size the buffers follow from that and from the eDP lane rate, as shown
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Line word
+     - 32 bits a cycle
+     - 16 symbols x 2 bits at 1.0 GHz, so 32 Gbps
+   * - Line frame
+     - 60 ns
+     - 60 words (56 stored and 4 RS parity), 960 symbols
+   * - Payload capacity
+     - 28.8 Gbps
+     - 54 payload words x 32 bits every 60 ns
+   * - eDP payload
+     - 25.92 Gbps
+     - 4 lanes x 202.5 MHz x 32 data bits after 8b/10b decoding
+   * - Token rate
+     - 0.81 a cycle
+     - one 32-bit column of four lane bytes every 1.235 ns
+   * - Frame fill time
+     - 66.7 ns
+     - 54 tokens at 0.81 a cycle, so 0.9 frame in each 60 ns frame time
+
+The line carries one frame after another without a gap, and a full-rate eDP
+stream fills 90% of its payload capacity. The rest is fill frames and
+replays. Throughput at ``dac_code`` is 16 symbols in every core cycle, replays
+included.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has six clocks, all asynchronous to one another. The periods and
+uncertainties below are the ones used by the constraints and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 18 16
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Pin
+   * - ``core_clk``
+     - TX PHY divider
+     - 1.000 ns
+     - 30 ps / 10 ps
+     - east, centre
+   * - ``lane0_clk`` to ``lane3_clk``
+     - eDP clock recovery, 202.5 MHz with 0.5% down-spread
+     - 4.938 ns
+     - 148 ps / 10 ps
+     - west, beside each lane
+   * - ``bc_clk``
+     - back-channel recovery, 78.125 MHz
+     - 12.800 ns
+     - 384 ps / 10 ps
+     - east, beside ``bc_data``
+
+The lane period is the one at the top of the down-spread. Setup uncertainty is
+3% of each period.
+
+Modes
+-----
+
+Two modes are constrained and signed off. In ``func`` both ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1 and every clock runs at
+10.000 ns (100 MHz) with 300 ps setup and 10 ps hold uncertainty. Clock gates
+have their SE input tied to ``scan_en``, so gated clocks run during shift.
+
+Domain resets
+-------------
+
+Each clock domain has its own active-low reset port (``core_rst_n``,
+``lane0_rst_n`` to ``lane3_rst_n``, ``bc_rst_n``). The port asserts
+asynchronously and is released through ``reset_sync``, two flops in that
+domain's clock that the port asserts asynchronously. The output of
+``reset_sync`` drives the synchronous reset of every other flop of the domain,
+so that each of them can become an ASAP7 scan flop, which has no asynchronous
+clear. Because of the two-flop release, the first edge at which the logic of a
+domain works normally is the third rising edge of its clock after the port
+rises. In ``test_mode`` a multiplexer inside ``reset_sync`` passes the port
+reset straight through, so scan controls every reset.
+
+Elastic-buffer resets
+---------------------
+
+Five elastic buffers cross between domains: four ``lane_fifo`` (written in a
+lane clock, read in ``core_clk``) and one ``bc_fifo`` (written in ``bc_clk``,
+read in ``core_clk``). Each side of a buffer has its own ``buffer_reset``
+block, so that a reset of either domain reaches both sides even when the other
+side's clock is slow or stopped, and no pointer of one side is cleared while
+the other side may still use it.
+
+Each ``buffer_reset`` works in the following steps.
+
+1. The raw clear is the AND of the two active-low port resets of the buffer's
+   domains. It clears the side's ``reset_sync`` asynchronously, and the
+   ``reset_sync`` output is released in the side's own clock.
+
+2. Two further plain flops in the side's clock retime that output into the
+   side's reset request. No flop outside ``reset_sync`` ever sees an
+   asynchronous assertion, so a reset that falls just before a clock edge
+   cannot clear some pointer bits on one edge and the rest on the next.
+
+3. The write side is the leader. Its ``side_reset`` is set by its request and
+   stays set until it has seen the read side's ``side_reset`` high through a
+   ``sync_2ff``.
+
+4. The read side is the follower. Its ``side_reset`` is set by its request and
+   stays set until it has seen the leader's ``side_reset``, through a
+   ``sync_2ff``, first high and then low.
+
+5. The read side is ready when its ``side_reset`` is low. The write side is
+   ready when its own ``side_reset`` is low and the read side's, as
+   synchronized, is low too.
+
+While a side is not ready it holds its pointers, its pointer synchronizers and
+its flags at zero and accepts nothing. The write side drops an entry offered
+while it is not ready and marks the next entry that it writes with ``gap``.
+Each side clears its pointers only while in reset, and its peer leaves reset
+only after seeing that, so no stale pointer is used.
+
+Reset of one domain alone
+-------------------------
+
+The table below gives what a reset of one domain alone clears and what follows
+after it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared
+     - After release
+   * - One lane
+     - ``lane_rx`` of that lane and both sides of its ``lane_fifo``
+     - The deskew sees the lane invalid and drops lock, with an end token if a
+       line was active, and the framer closes the frame in progress. The lane
+       searches for symbol lock again and is valid from the first SR after
+       lock. The deskew locks again when all four lanes are valid and aligned.
+   * - ``bc``
+     - ``bc_rx`` and both sides of ``bc_fifo``
+     - Packets in flight are lost and nothing else. A lost ACK is covered by
+       the next cumulative ACK, a lost NAK by the replay timer.
+   * - ``core``
+     - Every core flop, the core sides of all five elastic buffers and, through
+       the handshake, their far sides
+     - Registers and FFE taps take their reset values and the replay buffer is
+       empty. The scheduler sends fill frames for the quiet period and then the
+       restart frame (section 9.5).
+
+While the core's synchronized reset is asserted, ``stream_out`` is 0 and
+``dac_code`` holds the idle code 8'h80 on all 16 positions. Both come from
+synchronous resets, so they take these values from the first ``core_clk`` edge
+that sees the reset.
+
+
+Units and pipeline
+==================
+
+Every unit is one module. Synchronizers, reset synchronizers, clock gates and
+the SRAM are behind wrappers. The units and their domains are listed below in
+the order of the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``lane_rx`` (x4)
+     - ``laneN_clk``
+     - Symbol lock on K28.5, four 8b/10b decoders with disparity and code-error
+       flags, eDP descrambler, lane valid from the first SR after lock
+   * - ``lane_fifo`` (x4)
+     - write lane, read core
+     - Elastic buffer of 16 entries of four symbols, Gray pointers both ways
+   * - ``deskew``
+     - core
+     - Aligns the four lanes over up to 16 symbols of skew, drops blanking and
+       makes 32-bit tokens with line and picture marks
+   * - ``line_buffer``
+     - core
+     - FIFO of 64 tokens between deskew and framer, one in and one out per
+       cycle, with its count
+   * - ``framer``
+     - core
+     - Builds data, control and restart frames with sequence number and CRC-32
+       and writes them into replay slots
+   * - ``replay_buffer``
+     - core
+     - Eight ``sram_256x64``, 72 frame slots, write and read phases on
+       alternate cycles
+   * - ``tx_scheduler``
+     - core
+     - Chooses a resent, new or fill frame at each frame boundary and reads it
+       out at one word a cycle
+   * - ``rs_encoder``
+     - core
+     - Shortened RS(240,224), 16 parity bytes after each 224 message bytes
+   * - ``pam4_mapper``
+     - core
+     - Gray mapping and 1/(1+D) mod-4 precoding of 16 symbols a cycle by
+       parallel prefix
+   * - ``tx_fir``
+     - core
+     - ``FIR_TAPS`` taps at 16 positions, four copies of the active taps,
+       8-bit DAC codes, taps loaded at frame starts
+   * - ``tap_engine``
+     - core
+     - FFE taps with bounded updates, serial computation of the combined taps
+       into shadow registers
+   * - ``bc_rx``
+     - ``bc_clk``
+     - Byte register, packet parser with CRC-8, one buffer entry per packet
+   * - ``bc_fifo``
+     - write bc, read core
+     - Elastic buffer of 8 packet entries, Gray pointers both ways
+   * - ``link_ctrl``
+     - core
+     - ACK and NAK handling, window, replay timer, quiet period, dispatch of
+       every back-channel entry
+   * - ``csr``
+     - core
+     - Register space, counters and the read queue of four responses
+   * - ``stream_pipe``
+     - core
+     - Two register stages of the 256-bit pass-through
+
+The transmit pipeline from a replay read to the DAC pins is given below. Each
+stage has a fixed latency, so a frame's words reach ``dac_code`` in the order
+and at the spacing at which the scheduler chose them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Core cycles
+   * - Replay read, from the accepted request to data at the scheduler
+     - 3
+   * - Scheduler output
+     - 1
+   * - ``rs_encoder``
+     - 1
+   * - ``pam4_mapper``
+     - 1
+   * - ``tx_fir``, three stages including the one-symbol look-ahead
+     - 3
+   * - DAC output register
+     - 1
+
+The wrappers are ``sync_2ff``, ``reset_sync``, ``buffer_reset``,
+``clock_gate`` (an ASAP7 ICGx1 cell with SE on ``scan_en``) and
+``sram_256x64`` (one ``fakeram_256x64``, in which a write replaces the whole
+word). Every flop outside ``reset_sync`` has a synchronous reset or none. Every
+input port is registered in its own clock right after its pin, and
+``dac_code`` and ``stream_out`` come straight from registers.
+
+The main parameters are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``FIR_TAPS``
+     - 10
+     - Combined transmit taps, 8 to 14 accepted, final value from the cell
+       count (section 16)
+   * - ``SHAPE_TAPS``
+     - ``FIR_TAPS`` - 3
+     - Fixed spectral-shaping taps
+   * - ``SCAN_CHAINS``
+     - 16
+     - ``scan_in[15:0]`` and ``scan_out[15:0]``
+   * - ``LANE_FIFO_DEPTH``
+     - 16 entries
+     - ``lane_fifo``
+   * - ``BC_FIFO_DEPTH``
+     - 8 entries
+     - ``bc_fifo``
+   * - ``LINE_BUFFER_DEPTH``
+     - 64 tokens
+     - ``line_buffer``
+   * - ``SLOTS``
+     - 72
+     - Replay slots of 28 SRAM entries
+   * - ``QUIET_CYCLES``
+     - 4096
+     - Core cycles of fill after a core reset
+   * - ``READ_QUEUE``
+     - 4
+     - Register read responses waiting for a control frame
+
+
+Lane receiver
+=============
+
+Each ``lane_rx`` receives 40 bits per lane clock. Bit b of word n is line bit
+40n + b, and a 10-bit symbol is in 8b/10b order abcdeifghj with a first. The
+receiver searches every bit offset from 0 to 9 for K28.5 of either disparity
+and locks at the first one found. While locked, a word with any code error is
+counted, and four consecutive words each with a code error drop lock and
+restart the search.
+
+The four symbols of a word are decoded with the standard 8b/10b tables and
+running disparity. One ``error`` flag per word marks any invalid code or
+disparity error in its four symbols. The control symbols used are BS (K28.5,
+blanking start), SR (K28.0, scrambler reset, sent in place of every 512th BS)
+and BE (K27.7, blanking end). Other K codes are carried and ignored.
+
+The descrambler is the eDP LFSR x^16 + x^5 + x^4 + x^3 + 1 of 16 bits. It is
+set to 16'hFFFF at SR, so that the symbol after SR is descrambled from FFFF,
+and every other symbol advances it by eight steps. A D symbol is XORed with the
+eight output bits and a K symbol is not. The step and its check sequence are
+given in the Argyle-SER interface specification, section 3.2.
+
+A lane is valid from the entry that holds the first SR after symbol lock until
+lock is lost or the lane is reset. Words before that SR are descrambled from an
+unknown state, so they never reach a frame. Because SR replaces only every
+512th BS, a lane can take up to 512 lines to become valid after lock.
+
+Each lane clock, the receiver offers one entry to its ``lane_fifo``. An entry
+is ``{error, valid, sym3, sym2, sym1, sym0}`` with ``sym = {k, byte[7:0]}`` and
+``sym0`` first in time, 38 bits. The write side adds ``gap`` as bit 38.
+
+The depth of 16 entries follows from the occupancy below. An entry arrives
+every 4.94 core cycles and the deskew takes one column per core cycle, so a
+locked lane stays nearly empty. The largest occupancy is the 16 symbols of
+skew that the deskew holds (4 entries), the round trip of the Gray pointers
+through two synchronizers (3 entries) and the entry being written, or 8 of 16.
+
+
+Deskew, tokens and line buffer
+==============================
+
+Deskew
+------
+
+The deskew pops ``lane_fifo`` entries and works one column per core cycle. A
+column is the same symbol position on all four lanes, and forms one 32-bit word
+with lane L's byte at bits [8L+7:8L]. The lanes deliver 0.81 column per core
+cycle, so the deskew keeps up.
+
+While unlocked, each lane discards symbols until a BS or SR is at its head, and
+a lane with a BS or SR at its head waits for the others. A waiting lane that
+has received more than 16 further symbols discards its BS or SR and searches
+on. When all four lanes are valid and hold a BS or SR at the head, the deskew
+locks. Skew of up to 16 symbols is absorbed.
+
+While locked, a column is consumed when every lane has a symbol. The deskew
+treats each column as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Column
+     - Action
+   * - All BS or SR
+     - Blanking starts, with an end token if a line was active.
+   * - The column after a BS or SR column (VB-ID)
+     - Bit 0 of lane 0's byte set marks vertical blanking, so the next line
+       starts a picture.
+   * - All BE
+     - An active line starts.
+   * - All D in an active line
+     - A data token. The first of a line is a line start, or a picture start
+       if the last VB-ID had bit 0 set.
+   * - All D, or one other K code on all lanes, outside an active line
+     - Ignored, so blanking content never reaches a frame.
+   * - Any other column, such as mixed K and D, different K codes, or an
+       entry with ``gap`` set or ``valid`` clear
+     - Lock is lost, with an end token if a line was active.
+
+Entries with ``error`` set are counted in LANE_ERRORS when the deskew takes
+them, and their data is used as it is.
+
+Tokens
+------
+
+A token is ``{kind[1:0], data[31:0]}``. The kinds are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Kind
+     - Name
+     - Meaning
+   * - 00
+     - data
+     - A payload word within a line
+   * - 01
+     - line start
+     - The first payload word of a line
+   * - 10
+     - picture start
+     - The first payload word of the first line of a picture
+   * - 11
+     - end
+     - Line end or loss of lock, no payload
+
+Line buffer
+-----------
+
+The deskew stalls while ``line_buffer`` is full, and the lanes cannot be
+stalled, so the buffer must never fill in normal operation. The framer takes
+no tokens while it writes a control frame, which takes 56 cycles (28 write
+phases). A control frame starts only when the buffer holds fewer than 8
+tokens, so the buffer reaches at most 8 + 56 x 0.81 = 53.4 tokens of 64, with
+10 tokens of margin. A data frame takes 54 tokens in 56 cycles, or 0.96 token
+a cycle, so the buffer drains at 0.15 token a cycle between control frames.
+
+
+Frame format and frame types
+============================
+
+Every frame is 56 words of 32 bits when stored and 60 words on the line. Its
+layout is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Content
+   * - 0
+     - Start word
+   * - 1 to 54
+     - Payload, zero beyond the valid count
+   * - 55
+     - CRC-32 of words 0 to 54
+   * - 56 to 59
+     - RS parity, on the line only
+
+The start word has the fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Content
+   * - [7:0]
+     - marker
+     - 8'hD5
+   * - [15:8]
+     - seq
+     - Sequence number, 0 in fill frames
+   * - [17:16]
+     - type
+     - 00 fill, 01 data, 10 control, 11 restart
+   * - [18]
+     - line_start
+     - The first payload word is a line start
+   * - [19]
+     - picture_start
+     - The first payload word is a picture start
+   * - [25:20]
+     - count
+     - Valid payload words, 0 to 54
+   * - [31:26]
+     - zero
+     - 0
+
+The CRC word is the standard reflected CRC-32 (initial value and final XOR
+FFFFFFFF) over the 220 bytes of words 0 to 54, each word little-endian with
+byte 0 at bits [7:0].
+
+The four frame types are used as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Type
+     - Numbered and stored
+     - Use
+   * - fill
+     - no
+     - Sent when no other frame is due. Start word 8'hD5 with every other
+       field 0, payload 0.
+   * - data
+     - yes
+     - Up to 54 tokens of one line, with the line and picture marks of its
+       first token.
+   * - control
+     - yes
+     - One to four register read responses, payload word i =
+       ``{data[15:0], 8'h00, addr[7:0]}``, count = number of responses.
+   * - restart
+     - yes
+     - The first numbered frame after a core reset, seq 0, count 0, in slot 0.
+       It sets the deserializer's base.
+
+A data frame never spans two lines, and the count and marks let the
+deserializer place every frame in its line and picture. After a dropped frame
+the picture is damaged only up to the next line or picture start.
+
+
+Framer rules
+============
+
+The framer takes tokens from ``line_buffer`` and builds one frame at a time
+into a free slot, on the write phases of the replay buffer. It writes SRAM
+entry e of a slot as ``{word 2e+1, word 2e}``. In normal operation it builds
+data frames.
+
+1. A data frame starts with the next token when a slot is free. Its
+   line_start and picture_start bits copy the kind of its first token.
+
+2. The frame takes data tokens until it holds 54. It is closed early, with the
+   rest of its payload zero, at an end token or when the next token is a line
+   start or picture start. An end token is not stored.
+
+3. When the frame is closed, its count and CRC are set and the framer reports
+   it built to ``link_ctrl``, which makes it available to the scheduler.
+
+A control frame is built only between two frames, only when ``line_buffer``
+holds fewer than 8 tokens and a slot is free. It takes every queued read
+response (one to four) and is numbered and stored like a data frame, so a lost
+read response is replayed in order.
+
+The special cases are below.
+
+* No free slot when a data frame would start. The framer enters drop mode, adds
+  one to OVERFLOW_COUNT, discards tokens up to the next line start or picture
+  start and resumes there.
+
+* Quiet period after a core reset. The framer discards tokens and builds
+  nothing until ``link_ctrl`` asks for the restart frame. It then builds the
+  restart frame into slot 0 and resumes data frames at the next line start or
+  picture start. Read responses wait in the queue until the restart frame has
+  been built.
+
+* Loss of deskew lock. The end token closes the frame in progress.
+
+
+Replay buffer and slots
+=======================
+
+The replay buffer holds eight ASAP7 ``fakeram_256x64`` macros, 2048 entries of
+64 bits. A stored frame of 56 words fills 28 entries, so the buffer has room
+for 72 slots.
+
+::
+
+   72 slots x 28 entries = 2016 entries of 2048
+   72 frames x 60 ns     = 4.32 us of line time
+
+The 4.32 us exceed the specification's 4 us of frames. Slot s starts at entry
+28s, and entry e of it is at address 28s + e, with bank = address[10:8] and
+row = address[7:0]. A frame is therefore read from one bank at a time, or from
+two where its slot crosses a bank boundary. The product 28s is formed as
+32s - 4s. The 32 entries above 2015 are unused.
+
+The write phase is on even cycles and the read phase on odd cycles, counted by
+a phase flop that the core reset clears. Each phase moves 64 bits, so writes
+and reads each run at one word a cycle on single-port SRAMs. A line frame of 60
+cycles has 30 read phases and needs 28, a load of 0.93. At the full lane rate
+the framer writes 0.9 x 28 = 25.2 entries per 30 write phases, a load of 0.84.
+Read data is registered after the bank multiplexer and once more for
+transport, and reaches the scheduler exactly 3 cycles after the accepted read
+request.
+
+The macros' Liberty view is typical only, so sign-off derates them by 10%, and
+every figure that rests on them is an estimate. Each macro adds 1.8 mW to the
+IR-drop analysis.
+
+
+Go-back-N replay
+================
+
+Pointers and scheduling
+-----------------------
+
+Sequence numbers are 8 bits. ``link_ctrl`` keeps four pointers, each with its
+slot index in a mod-72 counter: base (the oldest unacknowledged frame),
+next_send, sent_high + 1 (one past the highest frame ever sent) and next_build.
+At most 72 frames are stored, far fewer than the 256 sequence numbers, so
+go-back-N is unambiguous. A number n lies in the window when
+(n - base) mod 256 < (sent_high + 1 - base) mod 256.
+
+The line carries one 60-word frame after another. A frame in flight is always
+finished with its CRC and parity, so the deserializer can find every frame by
+counting words and a NAK never cuts a frame. At each frame boundary the
+scheduler sends, in this priority:
+
+1. the frame at next_send, when next_send differs from sent_high + 1 (a
+   resend),
+
+2. otherwise a new built frame at next_send, when the frames sent and not yet
+   acknowledged (next_send - base) are fewer than the window limit,
+
+3. otherwise a fill frame.
+
+Acknowledgments
+---------------
+
+An ACK n is cumulative. When n lies in the window it is accepted and base
+becomes n + 1. A NAK n is accepted when n lies in the window. Base then becomes
+n, which acknowledges every frame before n, and next_send becomes n, so the
+replay starts from n at the next frame boundary. A NAK during a replay restarts
+the replay from its own number. An ACK or NAK outside the window is counted in
+WINDOW_ERRORS and ignored. In a packet that holds both, the ACK is applied
+first and the NAK is checked against the updated window. An accepted ACK that
+moves base past next_send also moves next_send to base, so an acknowledged
+frame is not resent.
+
+``link_ctrl`` takes one ``bc_fifo`` entry per cycle whenever one is present,
+and never waits for ``csr``, ``tap_engine`` or a slot. A read that arrives
+with the read queue full is refused and counted, so reads can never hold back
+the ACKs that free slots.
+
+Replay timer
+------------
+
+The replay timer counts core cycles while base differs from sent_high + 1. It
+is cleared when base advances or a replay starts. At the programmed timeout it
+sets next_send to base, which resends everything unacknowledged and covers a
+lost NAK. The default timeout is 256 x 16 = 4096 cycles, or 4.1 us, which is
+longer than the round-trip bound of 2.16 us below plus one frame, so an ACK on
+its way never causes a resend.
+
+Window and round-trip bound
+---------------------------
+
+The slots hold the frames sent and not yet acknowledged, the frames built and
+not yet sent, and the frame that the framer is filling. Suppose U frames are
+unacknowledged when a NAK names the oldest of them. The scheduler resends all
+U, which takes U frame times, and the lanes deliver 0.9 frame in each frame
+time, which waits in slots. Replay without loss therefore needs
+
+::
+
+   U + 0.9 U + 1 <= 72,  so  U <= 71 / 1.9 = 37.4
+
+The frame in flight when the NAK arrives is finished first, which adds one
+frame time and 0.9 frame of backlog.
+
+::
+
+   U + 0.9 (U + 1) + 1 <= 72,  so  U <= 70.1 / 1.9 = 36.9
+
+A replay without loss at the full eDP rate therefore holds for U = 36 frames.
+U is the ACK round trip (from the last symbol of a frame at ``dac_code`` to its
+ACK applied in ``link_ctrl``) measured in frame times, so the round trip is
+bounded at 36 x 60 ns = 2.16 us. The deserializer must meet that bound,
+although the slots hold 4.32 us of frames. The window limit defaults to 36. It
+can be set from 1 to 71, and writes outside that range are clamped. Its
+maximum of 71 leaves one slot for the frame that the framer is filling.
+
+A line that ends part-way through a frame closes a short frame, so a line can
+take one frame more than its bytes fill. Its horizontal blanking, which carries
+no payload, gives that time back whenever it lasts 216 byte times (66.7 ns at
+the full lane rate, or 72 pixels at 24 bits) or longer.
+
+When no slot is free at the start of a data frame, the framer drops it as
+described in section 7. No stored frame is ever overwritten.
+
+Quiet period and restart frame
+------------------------------
+
+A core reset clears the sequence numbers while ACKs and NAKs for frames sent
+before it may still be on their way. A stale ACK 0 could otherwise acknowledge
+the new restart frame, which also has number 0, and later stale ACKs could free
+frames that were never received. After a core reset the scheduler therefore
+sends fill frames for ``QUIET_CYCLES`` = 4096 core cycles, and ``link_ctrl``
+discards every ACK and NAK in that time.
+
+The quiet period must outlast the latest stale packet. The last frame sent
+before the reset left ``dac_code`` no later than the reset. Its ACK or NAK
+reaches ``link_ctrl`` at most one round trip later, and a packet still in
+transit adds the back-channel latency.
+
+::
+
+   round-trip bound                          2160 ns
+   packet on the back channel, 5 x 12.8 ns     64 ns
+   bc_rx and bc_fifo write, 3 x 12.8 ns        38.4 ns
+   synchronizer, read and decode, 5 cycles      5 ns
+   total                                     2267 ns  <  4096 ns
+
+The margin is 1.8 us, and the quiet period starts only when the reset is
+released, which adds the length of the reset itself. A power of two keeps the
+counter a plain 12-bit count.
+
+At the end of the quiet period ``link_ctrl`` asks the framer for the restart
+frame (type restart, seq 0, count 0, slot 0). Until the restart frame is
+acknowledged the effective window limit is 1, so only the restart frame is
+sent, and it is resent by the timer or by a NAK 0. Its acknowledgment sets
+STATUS bit 6, and normal operation follows with base = 1.
+
+
+Encoder, mapper and precoder
+============================
+
+RS encoder
+----------
+
+The code is RS(240,224), shortened from RS(255,239), over GF(2^8) with the
+field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 2. The
+generator is g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^15), and the code
+is systematic with parity m(x) x^16 mod g(x). The 224 message bytes are the 56
+stored words in order, byte 0 of word 0 first and the coefficient of highest
+degree. The encoder takes one word a cycle and puts out the 16 parity bytes as
+words 56 to 59, highest degree first, four to a word with the first in bits
+[7:0].
+
+Mapper and precoder
+-------------------
+
+Word bits 2k and 2k+1 form symbol k (k = 0 to 15, symbol 0 first in time),
+with bit 2k as the MSB. The Gray map is 00 to 0, 01 to 1, 11 to 2 and 10 to 3.
+The precoder computes p_k = (g_k - p_(k-1)) mod 4, where p_(-1) is the last
+symbol of the previous cycle, 0 after reset. The specification requires the
+precoder state to cross all 16 positions in one core cycle, so the 16 values
+are formed by a parallel prefix over the mod-4 differences rather than a chain
+of 16 subtractions. Precoded symbol p drives the levels -3, -1, +1 and +3 for
+p = 0, 1, 2 and 3.
+
+
+Transmit FIR and taps
+=====================
+
+FIR
+---
+
+The FIR has ``FIR_TAPS`` combined taps c_j, j = 0 to ``FIR_TAPS`` - 1, where
+tap j has delay j - 1. Its output for line symbol n is
+
+::
+
+   out(n)  = sum over j of c_j x a(n + 1 - j)
+   code(n) = clamp(out(n) + 128, 0, 255)
+
+where a(m) is the level of line symbol m. Tap 0 is the pre-cursor, so the FIR
+looks one symbol ahead. It has three pipeline stages and the DAC output
+register, 4 cycles from the mapper's symbols to ``dac_code`` including the
+look-ahead.
+
+Tap computation
+---------------
+
+The combined taps join the adapted FFE (pre, main, post1 and post2) with the
+fixed spectral-shaping filter for the vehicle's emission limits. The FFE taps
+ffe[0..3] are 8-bit signed, with reset values 0, 40, 0 and 0. Main is bounded
+to 0 to 127 and the others to -64 to 63. The shaping filter has ``SHAPE_TAPS``
+= ``FIR_TAPS`` - 3 taps from the binomial row ``FIR_TAPS`` - 4, so
+s_i = C(``FIR_TAPS`` - 4, i). Its taps add up to 2^(``FIR_TAPS`` - 4), which
+the combination divides out with rounding.
+
+::
+
+   acc_j = sum over i = 0..3 with 0 <= j - i <= FIR_TAPS - 4 of ffe[i] x s_(j-i)
+   c_j   = (acc_j + 2^(FIR_TAPS - 5)) >>> (FIR_TAPS - 4)
+
+The FFE has four taps and the shaping filter ``FIR_TAPS`` - 3, so their
+convolution has exactly ``FIR_TAPS`` taps. The magnitude of each acc_j is at
+most (64 + 127 + 64 + 64) x 2^(``FIR_TAPS`` - 4), so no c_j exceeds 319 in
+magnitude and 10 signed bits hold every tap. At the reset FFE values and
+``FIR_TAPS`` = 10, s = (1, 6, 15, 20, 15, 6, 1) and
+c = (0, 1, 4, 9, 13, 9, 4, 1, 0, 0). Their magnitudes add up to 41, so out(n)
+stays within -123 to 123 and the codes within 5 to 251.
+
+After a core reset the active taps are zero, so every DAC code is 8'h80, and
+the tap engine computes the set for the reset FFE values like any change. The
+first frame after release reaches the FIR before that set is ready, so the
+first swap comes at the start of the second frame, and no code computed with
+non-zero taps depends on symbols from before the reset.
+
+The tap engine recomputes every c_j serially on any FFE change, one multiply
+and add per cycle and at most 4 x ``FIR_TAPS`` cycles, into shadow registers.
+It raises ready two cycles after its last shadow write and writes no shadow
+register while ready is set. A change that arrives while it computes restarts
+the computation. A change that arrives while ready is set is held as pending
+until the swap, and the computation then starts again with the current FFE
+values.
+
+Tap swap
+--------
+
+The active taps fan out to every FIR position, so the FIR keeps four copies,
+one for each group of four positions. All four copies load from the shadow
+registers in the same cycle, when the start word of any frame enters the FIR
+while ready is set, and ready then clears. The codes of the start word's 16
+symbols and of every later symbol use the new taps. A frame is never cut, so a
+swap always finds either a complete set or none.
+
+The transfer from shadow to active registers is a multicycle path of setup 2
+and hold 1, for the following reason. A load at edge L needs ready, which
+rises two cycles after the last shadow write, so the last change of any shadow
+register is at edge L - 3 or earlier, and the shadows are stable through the
+two cycles before the load. The path therefore has two cycles for setup. Ready
+stays set until edge L and the engine writes no shadow while ready is set, so
+the first possible change after the load is at edge L + 1. The shadows are
+thus also stable for the cycle after the load, and the path keeps the normal
+single-cycle hold check. An assertion in the RTL checks that no shadow
+register changes in the two cycles before a load. The bench run
+``+test=taps`` times tap writes against frame boundaries and NAKs from the
+ports and compares the DAC codes with the reference model.
+
+The exception follows the procedure of the *pdVerse STA Mentor Guide*, expert
+question 27, on confirming and safely fixing a genuine multicycle path that was
+never constrained. The path is shown to exist from shadow to active registers,
+no other exception is found on it, the cycle count comes from the design above,
+``-setup 2`` is paired with ``-hold 1``, and the timing report is checked to
+show that the exception covers exactly these paths. Its written reason stands
+beside it in the SDC.
+
+
+Acknowledgment latency
+======================
+
+The specification allows at most 3 ``bc_clk`` cycles plus 20 core cycles from
+the last byte of a NAK at the back-channel pins to the first resent symbol at
+the DAC pins, for a NAK that arrives at a frame boundary.
+
+::
+
+   3 x 12.8 ns + 20 x 1.0 ns = 58.4 ns
+
+The pipeline is given below, counted from the ``bc_clk`` edge that launches the
+last byte to the ``core_clk`` edge that puts symbol 0 of the resent start word
+on ``dac_code``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 14 14
+
+   * - Step
+     - Domain
+     - Cycles
+     - Total (ns)
+   * - Byte register
+     - ``bc_clk``
+     - 1
+     - 12.8
+   * - Parser and CRC-8
+     - ``bc_clk``
+     - 1
+     - 25.6
+   * - ``bc_fifo`` write and Gray pointer
+     - ``bc_clk``
+     - 1
+     - 38.4
+   * - Pointer synchronizer, including phase
+     - core
+     - 3
+     - 41.4
+   * - ``bc_fifo`` read and NAK decode
+     - core
+     - 1
+     - 42.4
+   * - Window check, slot and address
+     - core
+     - 2
+     - 44.4
+   * - Scheduler decision
+     - core
+     - 1
+     - 45.4
+   * - SRAM read
+     - core
+     - 1
+     - 46.4
+   * - Transport register
+     - core
+     - 1
+     - 47.4
+   * - Scheduler, RS encoder, mapper and precoder
+     - core
+     - 3
+     - 50.4
+   * - FIR
+     - core
+     - 3
+     - 53.4
+   * - DAC output register
+     - core
+     - 1
+     - 54.4
+
+The pipeline takes 3 ``bc_clk`` cycles plus 16 core cycles, four under the
+budget on paper. A lost synchronizer phase adds one more core cycle, and the
+Gray bus delay (at most 500 ps) and the insertion delays of the two trees fall
+within that cycle, so the worst case is about 55.4 ns. Three core cycles (3 ns)
+are spare for transport stages that placement may show to be needed. The frame
+cadence of 60 cycles is even, so every frame boundary falls on the same read
+phase and the decision step never waits for one.
+
+The bench measures the latency from the ports with NAKs that name an
+unacknowledged frame while no replay is active. It sweeps the arrival of the
+last NAK byte over one frame period in steps of at most one core cycle, by
+choosing the ``bc_clk`` edge and the phase of ``bc_clk`` against
+``core_clk``. The smallest latency within a frame period belongs to the NAK
+that just makes a frame boundary, and the largest of these minima over the
+phases tried is reported against 58.4 ns.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle, 3:2 wide east to west, at 52% utilization, fixed
+at RTL freeze. Utilization counts the placed standard cells (tap cells
+included, fillers not) and the macros over the core area, as the flow's core
+utilization does. The floorplan script computes the outline from the
+synthesized area.
+
+::
+
+   core area A = (cell area + 8 x 16.72 x 42.0) / 0.52
+   width       = sqrt(1.5 A),  height = width / 1.5
+
+The estimate and the figures of the first synthesis are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Source
+     - Cell area (um2)
+     - SRAM area (um2)
+     - Core area (um2)
+     - Core (um)
+   * - Estimate, 50,000 cells at 0.15 um2
+     - 7,500
+     - 5,618
+     - 25,227
+     - 194.5 x 129.7
+   * - From synthesis run ...
+     - not yet run
+     - 5,618
+     - not yet run
+     - not yet run
+
+SRAM island
+-----------
+
+The eight macros form an island of two rows by four columns in the centre
+band. Each macro is 16.72 x 42.0 um with all its pins on the left edge on M4.
+Columns 1 and 3 are mirrored, so the pins of column 0 face west, those of
+columns 1 and 2 face one shared middle channel, and those of column 3 face
+east. Every pin channel is at least 8 um wide, for hold buffers.
+
+::
+
+   width  = 4 x 16.72 + 3 x 8 = 90.9 um
+   height = 2 x 42.0 + 4      = 88.0 um
+
+The rows are 4 um apart, since no pins face the gap. At the estimated outline
+this leaves (129.7 - 88.0) / 2 = 20.9 um north and south of the island for the
+two stages of ``stream_pipe``.
+
+Regions
+-------
+
+The regions follow the data flow from west to east. The centre band is at
+least 91 um wide at any outline, and the West and East regions share the rest
+in proportion to their cell area from the first synthesis. Their bounds are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Region
+     - x, estimate (um)
+     - x, from synthesis run ...
+     - Contents
+   * - West
+     - 0 to 42
+     - not yet run
+     - Four lane slices, lane 0 north, each with its receiver, its
+       ``lane_fifo`` and its own clock tree. Deskew, ``line_buffer`` and
+       framer at the east end.
+   * - Centre
+     - 42 to 134
+     - not yet run
+     - SRAM island, ``stream_pipe`` stage 1 between the island and the north
+       edge and stage 2 between the island and the south edge. The
+       pass-through pins lie over this band.
+   * - East
+     - 134 to 194.5
+     - not yet run
+     - ``tx_scheduler``, ``rs_encoder`` and ``pam4_mapper`` along the middle,
+       ``tx_fir`` against the east edge, ``bc_rx``, ``bc_fifo`` and
+       ``link_ctrl`` at the south-east corner, ``csr`` and ``tap_engine``
+       north of the FIR.
+
+Each elastic buffer keeps both of its sides and its synchronizers together, so
+that its Gray buses stay short. The lane buffers sit at the east end of their
+lane slices next to the deskew.
+
+Pins and routing
+----------------
+
+The pins are placed by edge as below. Pins on the west and east edges are on
+M4 and those on the north and south edges on M5, each at a pitch of 48 nm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length used at 48 nm
+   * - West
+     - Four lanes of 40 data bits, clock and reset, lane 0 north
+     - 168
+     - 8.1 um of 129.7
+   * - East
+     - ``dac_code``, ``core_clk``, ``core_rst_n`` at the centre, back channel
+       in the south part
+     - 140
+     - 6.7 um of 129.7
+   * - North
+     - ``stream_in``
+     - 256
+     - 12.3 um of 194.5
+   * - South
+     - ``stream_out`` over the centre band, test ports in the west part
+     - 290
+     - 13.9 um of 194.5
+
+The block has 854 ports, of which 32 are scan data ports, and every edge has
+ample room. Signal routing uses M1 to M7. The pass-through nets run north to
+south on M5 and M7 over the island, which obstructs only M1 to M4, so the 88 um
+crossing needs no detour. The framer's writes and the replay reads cross the
+island on M6 and around its ends.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails under the standard-cell rows, M5 and M6 straps,
+and M7 straps that carry the block's supply pins. The M5 straps that run over
+the island join the macros' M4 supply stripes.
+
+The specification allows a static drop of 3% per rail, 18.9 mV at the SS
+supply of 0.63 V. The block is one flat level with no lower level to share the
+limit with, so the 3% is counted from its M7 supply pins to the cell rails.
+The analysis adds 1.8 mW for each SRAM, so the island draws 14.4 mW, or
+22.9 mA at 0.63 V, through the straps over it. The logic power comes from the
+activity of the sustained workload run. The figures of the analysis are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Source
+     - Total power (mW)
+     - Worst VDD drop (mV)
+     - Worst VSS drop (mV)
+   * - From sign-off run ...
+     - not yet run
+     - not yet run
+     - not yet run
+
+
+Clocking
+========
+
+Clock trees
+-----------
+
+Every domain must meet 80 ps of skew and 350 ps of insertion delay. The
+``core_clk`` tree starts at its pin at the centre of the east edge with a trunk
+on M6, which is horizontal, to an H-tree at the centre of the core registers,
+with branches on M5. M7 is vertical in ASAP7, so it cannot carry the east to
+west trunk. The SRAM clock pins join the register tree, with no separate macro
+tree. Each lane clock has a local tree in its lane slice, and ``bc_clk`` has
+one at the south-east corner. Clock gates are ASAP7 ICG cells with SE tied to
+``scan_en``.
+
+Port budgets
+------------
+
+Port budgets are counted from the mean clock arrival at the port registers
+(``at_mean_arrival`` in the SDC), so insertion delay does not enter them. The
+sign-off then holds the registers on the port paths of each clock near their
+mean arrival, within 5% of the period or 30 ps for ASAP7, and the plan uses 30
+ps, the stricter of the two for every clock here. The port register groups of
+``core_clk`` (``stream_pipe`` stages 1 and 2 and the DAC output register) are
+therefore balanced to one arrival. The time left inside the block for each port
+path is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 16 30
+
+   * - Ports
+     - Period (ps)
+     - Uncertainty (ps)
+     - External (ps)
+     - Left in the block (ps)
+   * - ``laneN_data``
+     - 4938
+     - 148
+     - 1750
+     - 3040
+   * - ``bc_data``
+     - 12800
+     - 384
+     - 4500
+     - 7916
+   * - ``stream_in``
+     - 1000
+     - 30
+     - 550
+     - 420
+   * - ``stream_out``
+     - 1000
+     - 30
+     - 550
+     - 420
+   * - ``dac_code``
+     - 1000
+     - 30
+     - 350
+     - 620
+
+Every minimum port delay is 0 ns, and every port has a buffer.
+
+For ``stream_out`` the 1000 - 550 - 30 = 420 ps must hold the clock-to-output
+of stage 2, the output buffer and the wire. An RVT scan flop (103 ps
+clock-to-output at SS) and the port buffer (45 ps) leave about 270 ps for wire
+and OCV, so stage 2 sits within about 20 um of the south pins, and stage 1
+likewise of the north pins. Were the SDC to reference the ideal clock instead,
+the path would carry the insertion delay too, and 350 ps x 1.05 + 103 + 45 =
+515.5 ps would miss 420 ps by 95.5 ps. Stage 2 would then need an insertion
+delay under (420 - 103 - 45) / 1.05 = 259 ps.
+
+For ``dac_code`` the same flop and buffer leave about 470 ps of the 620 ps for
+wire and OCV, so the DAC output register sits against the east edge beside the
+FIR.
+
+Gray pointer buses
+------------------
+
+Every Gray pointer bus of the five elastic buffers, in both directions, must
+reach its first synchronizer stage within 500 ps of launch, with at most
+150 ps between its bits. The SDC bounds each bus with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``, with a written reason,
+and the project's own script reports the spread from the routed database.
+
+
+Scan
+====
+
+The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Each
+chain holds flops of one clock domain only, so no lockup latch is needed, and
+is stitched by location after placement. Every domain has at least one chain,
+and the chains are allotted to the domains in proportion to their flop counts,
+so that the chains are as even in length as the domains allow. The scan ports
+are in the RTL with the outputs tied low until stitching. In ``shift`` every
+clock runs at 10 ns.
+
+The first stage of each synchronizer is stitched directly ahead of its own
+second stage, so its output drives only that flop. No chain ends on a first
+stage, which would load the node that may go metastable with the wire to a
+scan-out pin.
+
+The allotment from the first synthesis is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Domain
+     - Flops
+     - Chains
+     - Longest chain
+   * - From synthesis run ...
+     - not yet run
+     - not yet run
+     - not yet run
+
+
+Choice of FIR_TAPS
+==================
+
+The FIR tap count moves the size of the block more than any other parameter.
+It is planned at 10 and accepted from 8 to 14. The final value is set from the
+cell count against the estimate of 50,000 cells and the SLVT share of at most
+25%. The values tried are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - FIR_TAPS
+     - Cells
+     - SLVT share
+     - Setup WNS
+     - Run
+   * - 8
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+   * - 10
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+   * - 12
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+   * - 14
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+
+
+Protocol models
+===============
+
+The replay protocol is model-checked with two Murphi models, one of the
+messages and one of the link-control pipeline. What they check and what they
+leave out is described in this section once they have been run.
