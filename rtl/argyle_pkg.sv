@@ -6,7 +6,7 @@
 package argyle_pkg;
 
   // Transmit FIR
-  localparam int FIR_TAPS         = 10;
+  localparam int FIR_TAPS         = 9;
   localparam int SHAPE_TAPS       = FIR_TAPS - 3;
   localparam int TAP_WIDTH        = 10;
   localparam int FFE_WIDTH        = 8;
