@@ -1,0 +1,62 @@
+.. ----------------------------------------------------------------------
+.. index.rst
+.. Table of flow runs of argyle_ser
+.. ----------------------------------------------------------------------
+
+===========
+Flow runs
+===========
+
+Each run that decided something is listed below with the furthest stage it
+reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
+10% on the SRAMs and the specification's uncertainty, ideal clocks before
+the tree. Overflow is from a trial global route. DRC is the detailed
+router's count and is empty before routing. Area is the standard-cell area
+with taps, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - core_clk WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+   * - place-run4, FIR_TAPS 10
+     - b8be8c5
+     - placement
+     - +60.6
+     - 0
+     - not timed
+     - 0
+     - none
+     - 8,082
+     - 51,290
+   * - place-taps8, FIR_TAPS 8
+     - a33c1f1 with 8 taps
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - not read
+     - 48,982
+   * - place-taps9, FIR_TAPS 9
+     - a33c1f1
+     - placement
+     - +109.7
+     - 0
+     - not timed
+     - 0
+     - none
+     - 7,988
+     - 50,302
+
+The records of these runs are in place_fir_taps.rst and, for the floorplan
+check's failing input, check_floorplan_macro_in_channel.rst.
