@@ -22,6 +22,17 @@ a target or a rule is missed in a way that a change of the plan repairs. The
 plan was fixed as shown, and the Argyle-SER link layer specification states
 the result.
 
+The result column gives the outcome of each covering test or run so far.
+The bench runs are those of ``signoff run --only lock,design,bench`` at commit
+0ab1f2e, in which all 19 bench items passed, and coverage and mutants also
+passed in a separate run. The models are those of ``make model``, which both
+pass, as section 17 of the Argyle-SER link layer specification describes. The
+floorplan check passes on the placed database and fails on an SRAM moved into
+a pin channel (``runs/check_floorplan_macro_in_channel.rst``). Placement at
+``FIR_TAPS`` 10 gave a ``core_clk`` WNS of +60.6 ps with 0 overflow at trial
+global route. Checks that need the routed design or sign-off have not yet
+been run.
+
 The findings are listed below with the test or run that covers each.
 
 .. list-table::
@@ -44,7 +55,7 @@ The findings are listed below with the test or run that covers each.
        written while ready is set, and a swap happens only at a start word
        with ready set.
      - RTL assertion on shadow stability in every bench run, ``+test=taps``
-     - not yet run
+     - pass
    * - R2
      - A register read response sent in an unnumbered frame is corrupted on
        the line, and no NAK can name it.
@@ -52,7 +63,7 @@ The findings are listed below with the test or run that covers each.
      - Control frames are numbered and stored like data frames and written
        through the framer.
      - ``+test=read_lost``, ``model/messages.m``
-     - not yet run
+     - pass
    * - R3
      - With the output delay against the ideal clock, stage 2 of the
        pass-through needs 350 x 1.05 + 103 + 45 = 515.5 ps against 420 ps.
@@ -62,7 +73,7 @@ The findings are listed below with the test or run that covers each.
        their pins.
      - Sign-off port budgets and port skew in ``func`` at both corners, CI
        floorplan check of the stage positions
-     - not yet run
+     - Floorplan check passes. Port budgets and skew not yet run.
    * - R4
      - M7 is vertical in ASAP7, so the planned east to west ``core_clk`` trunk
        on M7 cannot be routed.
@@ -70,7 +81,7 @@ The findings are listed below with the test or run that covers each.
      - Trunk on M6, branches on M5.
      - Sign-off clock skew and insertion of the routed run, CI floorplan check
        of routing layers
-     - not yet run
+     - Routing layers pass. Skew and insertion not yet run.
    * - R5
      - Four macros of 16.72 um and three pin channels of 8 um need 90.9 um,
        and the centre band was 80 um.
@@ -78,7 +89,7 @@ The findings are listed below with the test or run that covers each.
      - The centre band is at least 91 um, and the region widths are set from
        the first synthesis.
      - CI floorplan check of macro placement and channels
-     - not yet run
+     - pass
    * - R6
      - After a core reset alone the sequence numbers restart at 0 while the
        deserializer expects its old next number, and a stale cumulative ACK
@@ -87,7 +98,7 @@ The findings are listed below with the test or run that covers each.
      - A restart frame sets the deserializer's base, and every ACK or NAK
        outside the window or before the restart is acknowledged is ignored.
      - ``+test=restart``, ``model/messages.m``
-     - not yet run
+     - pass
    * - R7
      - A lane reset shorter than one core period, or one given while the core
        clock is slow or stopped, never reaches the read side, and stale
@@ -97,7 +108,7 @@ The findings are listed below with the test or run that covers each.
        asserted by either port and released in its own clock, and ready comes
        from it.
      - ``+test=resets``
-     - not yet run
+     - pass
    * - R8
      - After symbol lock the descrambler is reset only at the next SR, up to
        512 blanking starts later, and the words in between enter numbered
@@ -106,7 +117,7 @@ The findings are listed below with the test or run that covers each.
      - A lane is valid from the first SR after lock, and the deskew locks
        only when all four lanes are valid.
      - ``+test=lock_mid``
-     - not yet run
+     - pass
    * - R9
      - During a replay of U frames the lanes add 0.9U frames, so the slots
        overflow above U = 36 with no stated behaviour. A 4 us round trip
@@ -116,7 +127,7 @@ The findings are listed below with the test or run that covers each.
        (default 36, at most 71) stops new frames, and with no free slot the
        framer drops a frame, counts it and resumes at the next line start.
      - ``+test=window``, ``model/messages.m``
-     - not yet run
+     - pass
    * - R10
      - The bench sees only the ports, so the planned bench assertion on the
        shadow taps cannot be written, and the multicycle path is unproved.
@@ -125,7 +136,7 @@ The findings are listed below with the test or run that covers each.
        against frame boundaries from the ports, and the exception has a
        written reason that cites the STA guide's multicycle-path procedure.
      - As R1, sign-off timing exceptions check
-     - not yet run
+     - Bench passes. Exception check not yet run.
    * - R11
      - 7,500 um2 of cells and 5,618 um2 of SRAM over a 200 x 133.3 um core is
        49.2%, not 52%.
@@ -133,7 +144,7 @@ The findings are listed below with the test or run that covers each.
      - The floorplan script computes the outline from the synthesized area at
        52% and 3:2, 194.5 x 129.7 um at the estimate.
      - CI floorplan check of utilization and aspect, outline at RTL freeze
-     - not yet run
+     - pass, 51.74%
    * - R12
      - With 72 frames unacknowledged the framer has no slot for the next
        frame, and the plan allowed a window of 72.
@@ -142,7 +153,7 @@ The findings are listed below with the test or run that covers each.
        is at most 71.
      - ``+test=window`` with the limit at 71 and ACKs withheld,
        ``model/pipeline.m``
-     - not yet run
+     - pass
 
 The budget review found no failing case in the acknowledgment latency (about
 55.4 ns in the worst case against 58.4 ns, so three core cycles spare), the
@@ -153,6 +164,11 @@ island (about 220 ps unbuffered), the SRAM read path (about 330 ps with the
 10% derate), the clock periods and uncertainties, the SLVT share or the IR
 drop.
 
+The RTL has since been counted at 15 core cycles plus the synchronizer phase
+after the 3 ``bc_clk`` cycles, at most 53.4 ns and 54.4 ns with a lost
+synchronizer cycle. The workload bench run at commit 0ab1f2e measured 52.5
+core cycles, or 52.5 ns, against 58.4 ns.
+
 
 Second review
 =============
@@ -161,7 +177,8 @@ The plan was then read against the requirements a second time, and six cases
 were found by reasoning alone, with nothing run. All six held for the plan, and
 their fixes are part of the specification.
 
-The cases are listed below with the test or run that covers each.
+The cases are listed below with the test or run that covers each. Results
+are from the runs named in section 1.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +201,7 @@ The cases are listed below with the test or run that covers each.
        for a NAK that arrives at a boundary.
      - The bench's receiver finds frames only by counting words in every run,
        ``+test=errors``, ``+test=collisions``, ``model/pipeline.m``
-     - not yet run
+     - pass
    * - C2
      - All 72 slots are held, and reads A and B arrive ahead of the only ACK
        that could free a slot. A's response waits for a slot, B waits for the
@@ -194,8 +211,9 @@ The cases are listed below with the test or run that covers each.
      - The link control takes every back-channel entry without waiting. Reads
        go into a queue of four responses, and a read that finds it full is
        refused and counted.
-     - ``+test=control_frames``, ``model/messages.m``
-     - not yet run
+     - ``+test=collisions`` with reads and an ACK while all slots are full,
+       ``+test=control_frames``
+     - pass
    * - C3
      - Frame 0 is sent shortly before a core reset and its ACK is still on the
        way. The restart frame is also number 0, so the stale ACK 0 is taken as
@@ -208,7 +226,7 @@ The cases are listed below with the test or run that covers each.
        window of 1 until it is acknowledged.
      - ``+test=restart`` with a reset at sequence number 0 and stale ACKs in
        flight, ``model/messages.m``
-     - not yet run
+     - pass
    * - C4
      - ``bc_rst_n`` falls just before a ``core_clk`` edge while the link
        control reads the back-channel buffer. The asynchronous clear reaches
@@ -221,7 +239,7 @@ The cases are listed below with the test or run that covers each.
        that no side clears its pointers while the other may still use them.
      - ``+test=resets`` with resets at many phases in mid-traffic, sign-off
        clock-domain crossing check
-     - not yet run
+     - Bench passes. Crossing check not yet run.
    * - C5
      - Two register reads during active video. Each control frame takes 56
        write cycles in which no video is taken, so the lane buffers gain 11.3
@@ -233,7 +251,7 @@ The cases are listed below with the test or run that covers each.
        most 53.4.
      - ``+test=control_frames`` with back-to-back reads during active lines
        at the full lane rate and the largest skew
-     - not yet run
+     - pass
    * - C6
      - A 1280 x 800 picture at 24 bits leaves 48 bytes after 14,222 full
        payloads, and nothing closes that frame, so its pixels and any read
@@ -243,6 +261,6 @@ The cases are listed below with the test or run that covers each.
      - Data frames carry a valid count and line start and picture start
        marks, are closed at each line end and loss of lock, and framing
        resumes after a drop at the next line start.
-     - ``+test=workload`` with a 1280 x 800 picture, ``+test=window``,
-       ``+test=lock_mid``
-     - not yet run
+     - ``+test=control_frames`` with lines of 1 to 300 words,
+       ``+test=window``, ``+test=lock_mid``
+     - pass

@@ -291,7 +291,7 @@ below. Unused bytes are sent as 0.
 
 The TAP index selects pre, main, post1 or post2. Its step is clamped to -4 to
 +4 and added to the tap with saturation at the tap's bounds (section 5). A
-TAP packet with b1 above 3 is ignored.
+TAP packet with b1 above 3 is ignored and not counted.
 
 CRC-8
 -----
@@ -355,13 +355,14 @@ whatever its data).
      - CONTROL
      - RW
      - 16'h0001
-     - [0] replay timer enable. [15:1] read 0.
+     - [0] replay timer enable. Only bit 0 is stored, and [15:1] read 0.
    * - 0x02
      - WINDOW_LIMIT
      - RW
      - 36
-     - [15:0] most frames sent and not acknowledged, 1 to 71. A write below
-       1 sets 1 and a write above 71 sets 71.
+     - [15:0] most frames sent and not acknowledged, 1 to 71. A write is
+       clamped over all 16 bits, so 0 sets 1 and any value above 71, such as
+       16'h0100, sets 71.
    * - 0x03
      - REPLAY_TIMEOUT
      - RW
@@ -378,12 +379,14 @@ whatever its data).
      - OVERFLOW_COUNT
      - RC
      - 0
-     - [15:0] data frames dropped for want of a free slot
+     - [15:0] frames dropped for want of a free slot, one for each line cut
+       or lost
    * - 0x06
      - WINDOW_ERRORS
      - RC
      - 0
-     - [15:0] ACKs and NAKs outside the window
+     - [15:0] ACKs and NAKs outside the window, two for an ACK+NAK packet
+       with both halves outside
    * - 0x07
      - PACKET_ERRORS
      - RC
@@ -436,12 +439,13 @@ ignored. STATUS bit 5 is set while frames are being resent, from an accepted
 NAK or a timeout until the scheduler has caught up with the highest frame sent.
 STATUS bit 7 and TAP_STATUS bit 0 both show the tap engine's ready flag.
 
-A read takes the register's value in the cycle in which the READ packet is
+A read takes the register's value one core cycle after the READ packet is
 taken from the back-channel buffer, and queues it with its address. The queue
-holds four responses. The framer sends every queued response, oldest first, in
-one control frame, whose payload word i (i = 1 to 4) is
-``{data[15:0], 8'h00, addr[7:0]}``. A control frame is numbered and resent
-like a data frame.
+holds four responses. A read that finds four responses queued is refused, also
+in the cycle in which a control frame takes them. The framer sends every
+queued response, oldest first, in one control frame, whose payload word i
+(i = 1 to 4) is ``{data[15:0], 8'h00, addr[7:0]}``. A control frame is
+numbered and resent like a data frame.
 
 
 Forward channel at dac_code
@@ -574,7 +578,7 @@ The DAC code of line symbol n is
    code(n) = clamp(out(n) + 128, 0, 255)
 
 where c_j are the active combined taps (10-bit signed) and a(m) is the level of
-line symbol m. ``FIR_TAPS`` is 10.
+line symbol m. ``FIR_TAPS`` is 9.
 
 The combined taps come from the FFE registers ffe[0..3] (pre, main, post1,
 post2) and the shaping filter s_i = C(``FIR_TAPS`` - 4, i), i = 0 to
@@ -585,8 +589,8 @@ post2) and the shaping filter s_i = C(``FIR_TAPS`` - 4, i), i = 0 to
    acc_j = sum over i = 0..3 with 0 <= j - i <= FIR_TAPS - 4 of ffe[i] x s_(j-i)
    c_j   = (acc_j + 2^(FIR_TAPS - 5)) >>> (FIR_TAPS - 4)
 
-At the reset FFE values (0, 40, 0, 0) and ``FIR_TAPS`` = 10 the combined taps
-are (0, 1, 4, 9, 13, 9, 4, 1, 0, 0). A core reset sets the active taps to zero
+At the reset FFE values (0, 40, 0, 0) and ``FIR_TAPS`` = 9 the combined taps
+are (0, 1, 6, 13, 13, 6, 1, 0, 0). A core reset sets the active taps to zero
 and the tap engine then computes this set like any change, so it becomes active
 at the first tap swap after release.
 
@@ -594,8 +598,10 @@ Tap swap
 --------
 
 Any FFE change, by a WRITE or a TAP packet, makes the tap engine compute a new
-set into shadow registers, which takes at most 4 x ``FIR_TAPS`` cycles. When
-the set is complete, TAP_STATUS bit 0 is set. The new set becomes active at the
+set into shadow registers. Every accepted write or TAP update is a change, also
+when the saturated value equals the old one. TAP_STATUS bit 0 is set when the
+set is complete, 4 x (``FIR_TAPS`` - 3) + 6 cycles after the change reaches
+the tap engine, which is 30 cycles at 9 taps. The new set becomes active at the
 next frame of any type whose start word reaches the FIR. The codes of that
 start word's 16 symbols and of every later symbol use the new taps, and every
 earlier code uses the old ones. TAP_STATUS bit 0 then clears.
@@ -609,11 +615,12 @@ Idle and worked example
 -----------------------
 
 While the core is in reset, ``dac_code`` is 8'h80 on all 16 positions. After
-release the active taps are zero, so the codes stay 8'h80 until the first tap
-swap. The first frame reaches the FIR before the set for the reset FFE values
-is ready, so that swap comes at the start word of the second frame, and the
-codes from there on depend only on symbols sent after the reset. Every frame
-for the first 4096 core cycles is a fill frame.
+release it is held at 8'h80 for two cycles and then computed from active taps
+that are zero, so the codes stay 8'h80 until the first tap swap. The set for
+the reset FFE values is ready 30 cycles after the release, after the first
+frame's start word has reached the FIR, so that swap comes at the start word of
+the second frame, and the codes from there on depend only on symbols sent
+after the reset. Every frame for the first 4096 core cycles is a fill frame.
 
 A fill frame is the same every time. Its words are given below as a check of
 the CRC and parity definitions.
@@ -649,52 +656,65 @@ Data, control and restart frames are numbered with 8-bit sequence numbers and
 stored until acknowledged. The window runs from base, the oldest frame not
 acknowledged, to the highest frame sent. A number n lies in the window when
 (n - base) mod 256 is less than the number of frames sent and not
-acknowledged.
+acknowledged, so the window is empty while every frame sent is acknowledged.
 
 At each frame boundary the scheduler sends a resent frame if a resend is due,
 otherwise the next new frame if fewer than WINDOW_LIMIT frames are sent and not
 acknowledged, otherwise a fill frame. A frame in flight is always finished.
 
 1. ACK n in the window acknowledges every frame up to n, and base becomes
-   n + 1. If the replay had not yet reached base, it resumes at base.
+   n + 1. A replay that has not yet passed n continues from n + 1, so no
+   acknowledged frame is resent.
 
 2. NAK n in the window acknowledges every frame before n, counts in NAK_COUNT,
    and starts a replay from n at the next frame boundary. The replay resends
    every frame from n to the highest frame sent, and new frames follow it.
 
-3. An ACK or NAK outside the window is counted in WINDOW_ERRORS and ignored.
+3. In an ACK+NAK packet the ACK is applied first, and the NAK must lie in the
+   window that the ACK leaves.
 
-4. While CONTROL bit 0 is set, the replay timer counts core cycles while any
-   frame sent is not acknowledged. It is cleared when base advances or a
-   replay starts. When it reaches REPLAY_TIMEOUT x 16 cycles, every frame not
-   acknowledged is resent from base.
+4. An ACK or NAK outside the window is counted in WINDOW_ERRORS and ignored.
+
+5. While CONTROL bit 0 is set, the replay timer counts core cycles while any
+   frame sent is not acknowledged. It is cleared when an ACK or NAK is
+   applied. 16 x REPLAY_TIMEOUT + 1 cycles after it starts, every frame not
+   acknowledged is resent from base and the timer starts again. A timeout in
+   the cycle in which an ACK or NAK is applied is dropped.
 
 The ACK of a frame must be applied within 2.16 us (36 frame times) of the
 frame's last symbol at ``dac_code``, so that a replay at the full eDP rate
-loses no frame. Of that time, about 45 ns pass from the ACK's last byte at
+loses no frame. Of that time, at most 44.4 ns pass from the ACK's last byte at
 ``bc_data`` to its application, and the rest belongs to the deserializer and
 the line. The derivation is in the Argyle-SER link layer specification,
-section 9.4.
+section 9.4, and the rules that the deserializer must keep are in its section
+9.6.
 
 Overflow
 --------
 
-When a data frame would start and all 72 slots are held, the frame is dropped.
-OVERFLOW_COUNT counts one, and payload is discarded up to the next line start
-or picture start, where framing resumes. No stored frame is overwritten.
+When a data frame would start and no slot is free, the frame is dropped. A
+slot is free when fewer than 72 frames are stored and the slot is not the one
+that the scheduler is reading, so a frame can also be dropped just after an
+ACK has freed the slot of a frame still being sent. OVERFLOW_COUNT counts one,
+and payload is discarded up to the next line start or picture start, where
+framing resumes. A line start that still finds no free slot counts again. No
+stored frame is overwritten.
 
 Core reset and restart
 ----------------------
 
 After a core reset the line carries fill frames for 4096 core cycles, and every
 ACK and NAK that arrives in that time is discarded without being counted. The
-framer then builds the restart frame (seq 0) and the scheduler sends it at the
-next frame boundary. Until the restart frame is acknowledged, no other
-numbered frame is sent, and the restart frame is resent by the timer or by a
-NAK 0. When it is acknowledged, STATUS bit 6 is set and base becomes 1. Data
-frames start at the first line start or picture start after the restart frame
-was built, and register reads queued during the quiet period are sent after
-the restart frame.
+framer then builds the restart frame (seq 0), as soon as fewer than 8 payload
+words wait for it, and the scheduler sends it at the next frame boundary.
+Until the restart frame is acknowledged, no other numbered frame is sent, and
+the restart frame is resent by the timer or by a NAK 0. Only ACK 0, alone or
+in an ACK+NAK packet, acknowledges it. Any other number, such as ACK 1 or
+NAK 1, is outside the window and counted in WINDOW_ERRORS. When the restart
+frame is acknowledged, STATUS bit 6 is set and base becomes 1. Data frames
+start at the first line start or picture start after the restart frame was
+built. Register reads queued during the quiet period are sent in a control
+frame after the restart frame, without waiting for a line start.
 
 
 Pass-through
@@ -720,14 +740,19 @@ and the testbench accepts either.
    * - Requests
      - Outcome
    * - WRITE to an FFE register and TAP on the same tap
-     - They cannot meet in one cycle, because the core takes one packet per
-       cycle. They apply in packet order.
+     - They cannot meet. Packets arrive at least 5 ``bc_clk`` cycles apart and
+       the core takes each in the cycle in which it is present, so they apply
+       in packet order.
    * - Counter write and increment of that counter in one cycle
      - The counter is cleared and the increment is lost.
-   * - READ of a counter and its increment in one cycle
+   * - READ of a counter and its increment in the cycle in which the read
+       takes its value
      - The response holds the value before the increment.
    * - READ with the read queue full
      - Refused, with no response. READS_REFUSED counts one.
+   * - READ with the read queue full, in the cycle in which a control frame
+       takes the queue
+     - Refused, since the queue is judged full at the start of the cycle.
    * - Read response with no free slot
      - The response waits in the queue. The core keeps taking every packet,
        so ACKs still free slots, and the control frame is built when a slot
@@ -737,28 +762,38 @@ and the testbench accepts either.
      - The control frame goes first.
    * - ACK and NAK in one packet
      - The ACK is applied first, and the NAK is checked against the window
-       that the ACK left.
+       that the ACK left. A NAK that does not lie beyond an accepted ACK is
+       counted in WINDOW_ERRORS, and both halves outside the window count
+       two.
+   * - ACK for frames that a replay has not yet resent
+     - The replay skips them and continues after the ACK's number.
    * - NAK during a replay
      - If in the window, the replay restarts from the NAK's number at the next
        frame boundary. The frame in flight is finished.
    * - NAK in the cycle in which the scheduler takes a frame
      - The taken frame is sent whole, and the replay starts with the named
-       frame at the next boundary.
+       frame at the next boundary. If the taken frame was new, the replay
+       resends it too.
    * - NAK while a tap swap is pending
      - No interaction. The swap happens at the start word of the next frame
        that reaches the FIR, whether that is the resent frame or another.
    * - ACK or NAK in the cycle in which the replay timer expires
-     - The order is free. The resend from base either happens or not, and the
-       go-back-N protocol stays correct either way.
+     - The ACK or NAK is applied, the timeout is dropped and the timer starts
+       again from 0.
    * - FFE change while the tap engine computes
      - The computation restarts with the new values.
    * - FFE change while a computed set waits for its swap
      - The waiting set is loaded at the swap. The new values are computed
        after it (section 6.5).
+   * - FFE write of the value that the register already holds
+     - It counts as a change, so a new set is computed and swapped in.
    * - Write to WINDOW_LIMIT below the frames now outstanding
      - No new frame is sent until fewer are outstanding. Resends go on.
    * - Framer write and scheduler read on the replay SRAMs
      - They never meet. Writes use even cycles and reads odd cycles.
+   * - New frame and the slot of a frame being read after its ACK
+     - The slot stays held until the read ends. A data frame that needs it
+       is dropped and counted in OVERFLOW_COUNT.
    * - Packet arriving with the back-channel buffer full
      - The packet is lost. This cannot happen while the core runs, because it
        takes one packet per cycle.

@@ -85,11 +85,16 @@ below.
    * - Frame fill time
      - 66.7 ns
      - 54 tokens at 0.81 a cycle, so 0.9 frame in each 60 ns frame time
+   * - Framer build time
+     - about 62 cycles
+     - One full frame, so at most 0.87 payload word a cycle
 
 The line carries one frame after another without a gap, and a full-rate eDP
 stream fills 90% of its payload capacity. The rest is fill frames and
-replays. Throughput at ``dac_code`` is 16 symbols in every core cycle, replays
-included.
+replays. The framer is slower than the line, since it spends about 62 cycles
+on a frame that the line sends in 60, so it sets the usable payload rate
+(section 7). Throughput at ``dac_code`` is 16 symbols in every core cycle,
+replays included.
 
 
 Clocks, resets and modes
@@ -339,8 +344,8 @@ The main parameters are given below.
      - Value
      - Meaning
    * - ``FIR_TAPS``
-     - 10
-     - Combined transmit taps, 8 to 14 accepted, final value from the cell
+     - 9
+     - Combined transmit taps, 8 to 14 accepted, set from the placed cell
        count (section 16)
    * - ``SHAPE_TAPS``
      - ``FIR_TAPS`` - 3
@@ -376,7 +381,8 @@ Each ``lane_rx`` receives 40 bits per lane clock. Bit b of word n is line bit
 receiver searches every bit offset from 0 to 9 for K28.5 of either disparity
 and locks at the first one found. While locked, a word with any code error is
 counted, and four consecutive words each with a code error drop lock and
-restart the search.
+restart the search. The word in which lock is found is not judged, because
+the disparity of its symbols ahead of the comma is unknown.
 
 The four symbols of a word are decoded with the standard 8b/10b tables and
 running disparity. One ``error`` flag per word marks any invalid code or
@@ -418,10 +424,18 @@ with lane L's byte at bits [8L+7:8L]. The lanes deliver 0.81 column per core
 cycle, so the deskew keeps up.
 
 While unlocked, each lane discards symbols until a BS or SR is at its head, and
-a lane with a BS or SR at its head waits for the others. A waiting lane that
-has received more than 16 further symbols discards its BS or SR and searches
-on. When all four lanes are valid and hold a BS or SR at the head, the deskew
-locks. Skew of up to 16 symbols is absorbed.
+a lane with a BS or SR at its head waits for the others. An entry with no BS
+or SR left in it, or one that is not valid, is dropped whole, so that a lane
+with a backlog catches up at four symbols a cycle. A waiting lane gives up its
+BS or SR and searches on once its ``lane_fifo`` holds six entries behind the
+one it reads. Those 24 symbols cover 16 symbols of skew, one entry of four
+symbols and the pointer synchronizer, so 16 symbols of skew lock at any clock
+phase. When all four lanes are valid and hold a BS or SR at the head, the
+deskew locks.
+
+After lock is lost, each lane first empties its buffer before it searches.
+Entries written before an overflow or before a reset of another lane could
+otherwise align with newer ones.
 
 While locked, a column is consumed when every lane has a symbol. The deskew
 treats each column as given below.
@@ -448,8 +462,9 @@ treats each column as given below.
        entry with ``gap`` set or ``valid`` clear
      - Lock is lost, with an end token if a line was active.
 
-Entries with ``error`` set are counted in LANE_ERRORS when the deskew takes
-them, and their data is used as it is.
+An entry with ``error`` set is counted once in LANE_ERRORS, when its first
+symbol is taken in a locked column, and its data is used as it is. Entries
+dropped while the deskew is unlocked are not counted.
 
 Tokens
 ------
@@ -480,12 +495,22 @@ Line buffer
 -----------
 
 The deskew stalls while ``line_buffer`` is full, and the lanes cannot be
-stalled, so the buffer must never fill in normal operation. The framer takes
-no tokens while it writes a control frame, which takes 56 cycles (28 write
-phases). A control frame starts only when the buffer holds fewer than 8
-tokens, so the buffer reaches at most 8 + 56 x 0.81 = 53.4 tokens of 64, with
-10 tokens of margin. A data frame takes 54 tokens in 56 cycles, or 0.96 token
-a cycle, so the buffer drains at 0.15 token a cycle between control frames.
+stalled, so the buffer must never fill in normal operation. The deskew is
+stopped once the buffer holds more than 61 tokens, which leaves room for the
+token in flight and for the end token that it must send when a lane drops
+out. The framer takes no
+tokens while it builds a control or restart frame, which takes about 62
+cycles. Either starts only when the buffer holds fewer than 8 tokens, so the
+buffer reaches at most 7 + 62 x 0.81 = 57.2 tokens.
+
+A full data frame takes 54 tokens in about 62 cycles, or 0.87 token a cycle,
+so the buffer drains at only 0.06 token a cycle at the full lane rate. A short
+frame takes as long as a full one, because the framer writes its zero payload
+word by word, so every line that ends part-way through a frame costs the
+framer a frame time. The margin is therefore thin. The bench saw the lane
+buffers overflow at 97% load with many short lines, where load is the frame
+demand as a share of one frame per 60 ns. A frame every 62 cycles is 97% of
+the line's frame rate.
 
 
 Frame format and frame types
@@ -579,9 +604,9 @@ Framer rules
 ============
 
 The framer takes tokens from ``line_buffer`` and builds one frame at a time
-into a free slot, on the write phases of the replay buffer. It writes SRAM
-entry e of a slot as ``{word 2e+1, word 2e}``. In normal operation it builds
-data frames.
+into a free slot, on the write phases of the replay buffer. A slot is free
+when fewer than 72 frames are stored and the scheduler is not reading it
+(section 9.7). In normal operation the framer builds data frames.
 
 1. A data frame starts with the next token when a slot is free. Its
    line_start and picture_start bits copy the kind of its first token.
@@ -593,22 +618,41 @@ data frames.
 3. When the frame is closed, its count and CRC are set and the framer reports
    it built to ``link_ctrl``, which makes it available to the scheduler.
 
-A control frame is built only between two frames, only when ``line_buffer``
-holds fewer than 8 tokens and a slot is free. It takes every queued read
-response (one to four) and is numbered and stored like a data frame, so a lost
-read response is replayed in order.
+The framer writes SRAM entry e of a slot as ``{word 2e+1, word 2e}``. Entries
+1 to 26 are written as their payload words arrive, then entry 27 with word 54
+and the CRC, and entry 0 with the start word last, because the count in the
+start word is known only when the frame closes. The frame is reported built
+when entry 0 has been written. A full frame takes about 62 cycles: the start
+cycle, 54 payload cycles, and the last two entries on the next write phases.
+
+The CRC is computed as the words are produced, with the start word entered
+with a count of 0. The CRC-32 of a message of fixed length is linear in the
+message bits, so each set bit of the count changes the final CRC by a fixed
+32-bit pattern, and the framer adds these patterns to the CRC when the frame
+closes.
+
+A control frame is built only between two frames, only after the restart
+frame, only when ``line_buffer`` holds fewer than 8 tokens and only when a
+slot is free. It takes every queued read response (one to four) and is
+numbered and stored like a data frame, so a lost read response is replayed in
+order. A control frame and a data frame that could both start go in that
+order. Control frames are also built while the framer discards tokens in drop
+mode or while it waits for the first line start after the restart frame.
 
 The special cases are below.
 
-* No free slot when a data frame would start. The framer enters drop mode, adds
-  one to OVERFLOW_COUNT, discards tokens up to the next line start or picture
-  start and resumes there.
+* No free slot when a frame would start with a token. The framer enters drop
+  mode, adds one to OVERFLOW_COUNT and discards that token and every data
+  token after it. It resumes at the next line start or picture start that
+  finds a free slot. A line start that finds no slot counts once more, so
+  OVERFLOW_COUNT counts each line that is cut or lost.
 
 * Quiet period after a core reset. The framer discards tokens and builds
-  nothing until ``link_ctrl`` asks for the restart frame. It then builds the
-  restart frame into slot 0 and resumes data frames at the next line start or
-  picture start. Read responses wait in the queue until the restart frame has
-  been built.
+  nothing until ``link_ctrl`` asks for the restart frame. It builds the
+  restart frame into slot 0 once ``line_buffer`` holds fewer than 8 tokens,
+  still discarding tokens while it waits, and then resumes data frames at the
+  next line start or picture start. Read responses wait in the queue until the
+  restart frame has been built.
 
 * Loss of deskew lock. The end token closes the frame in progress.
 
@@ -628,8 +672,9 @@ for 72 slots.
 The 4.32 us exceed the specification's 4 us of frames. Slot s starts at entry
 28s, and entry e of it is at address 28s + e, with bank = address[10:8] and
 row = address[7:0]. A frame is therefore read from one bank at a time, or from
-two where its slot crosses a bank boundary. The product 28s is formed as
-32s - 4s. The 32 entries above 2015 are unused.
+two where its slot crosses a bank boundary. The framer forms 28s as
+32s - 4s, and ``link_ctrl`` keeps 7s beside its slot counters (section 9.7).
+The 32 entries above 2015 are unused.
 
 The write phase is on even cycles and the read phase on odd cycles, counted by
 a phase flop that the core reset clears. Each phase moves 64 bits, so writes
@@ -638,7 +683,9 @@ cycles has 30 read phases and needs 28, a load of 0.93. At the full lane rate
 the framer writes 0.9 x 28 = 25.2 entries per 30 write phases, a load of 0.84.
 Read data is registered after the bank multiplexer and once more for
 transport, and reaches the scheduler exactly 3 cycles after the accepted read
-request.
+request. The scheduler leaves reset at frame position 59, so its first frame
+boundary falls in the second cycle after the release, which is a read phase.
+A frame of 60 cycles keeps every later boundary on a read phase.
 
 The macros' Liberty view is typical only, so sign-off derates them by 10%, and
 every figure that rests on them is an estimate. Each macro adds 1.8 mW to the
@@ -651,38 +698,74 @@ Go-back-N replay
 Pointers and scheduling
 -----------------------
 
-Sequence numbers are 8 bits. ``link_ctrl`` keeps four pointers, each with its
-slot index in a mod-72 counter: base (the oldest unacknowledged frame),
-next_send, sent_high + 1 (one past the highest frame ever sent) and next_build.
-At most 72 frames are stored, far fewer than the 256 sequence numbers, so
-go-back-N is unambiguous. A number n lies in the window when
-(n - base) mod 256 < (sent_high + 1 - base) mod 256.
+Sequence numbers are 8 bits. ``link_ctrl`` keeps four pointers: base (the
+oldest unacknowledged frame), next_send, sent_end (one past the highest frame
+ever sent) and next_build. Counted from base, they always stay in the order
+base <= next_send <= sent_end <= next_build. At most 72 frames are stored, far
+fewer than the 256 sequence numbers, so go-back-N is unambiguous. A number n
+lies in the window when
+
+::
+
+   (n - base) mod 256  <  (sent_end - base) mod 256
+
+When nothing is unacknowledged, base equals sent_end and the window is empty.
+A test written as n in [base, sent_end - 1] with modulo arithmetic would make
+the empty window 256 numbers wide (section 17, counterexample 2).
 
 The line carries one 60-word frame after another. A frame in flight is always
 finished with its CRC and parity, so the deserializer can find every frame by
 counting words and a NAK never cuts a frame. At each frame boundary the
 scheduler sends, in this priority:
 
-1. the frame at next_send, when next_send differs from sent_high + 1 (a
-   resend),
+1. the frame at next_send, when next_send differs from sent_end (a resend),
 
-2. otherwise a new built frame at next_send, when the frames sent and not yet
-   acknowledged (next_send - base) are fewer than the window limit,
+2. otherwise a new built frame at next_send, when next_send differs from
+   next_build and the frames sent and not yet acknowledged (next_send - base)
+   are fewer than the effective window limit,
 
 3. otherwise a fill frame.
+
+The effective window limit is WINDOW_LIMIT, or 1 until the restart frame is
+acknowledged.
 
 Acknowledgments
 ---------------
 
-An ACK n is cumulative. When n lies in the window it is accepted and base
-becomes n + 1. A NAK n is accepted when n lies in the window. Base then becomes
-n, which acknowledges every frame before n, and next_send becomes n, so the
-replay starts from n at the next frame boundary. A NAK during a replay restarts
-the replay from its own number. An ACK or NAK outside the window is counted in
-WINDOW_ERRORS and ignored. In a packet that holds both, the ACK is applied
-first and the NAK is checked against the updated window. An accepted ACK that
-moves base past next_send also moves next_send to base, so an acknowledged
-frame is not resent.
+ACKs and NAKs are applied by the rules below. An ACK or NAK outside the window
+is counted in WINDOW_ERRORS and ignored.
+
+1. An ACK n is cumulative. When n lies in the window, base becomes n + 1. If
+   next_send lies between base and n, it becomes n + 1 as well, so a replay
+   under way skips the frames that the ACK acknowledges and never reads a slot
+   that the ACK has freed (counterexample 1).
+
+2. A NAK n in the window makes base n, which acknowledges every frame before
+   n, and makes next_send n, so the replay starts from n at the next frame
+   boundary. A NAK during a replay restarts the replay from its own number.
+   NAK_COUNT counts every accepted NAK.
+
+3. In an ACK+NAK packet the ACK is applied first, and the NAK is checked
+   against the window that the ACK leaves, so the NAK is accepted only beyond
+   an accepted ACK. WINDOW_ERRORS counts one for each half outside the window,
+   and two when both halves are.
+
+Several updates of next_send can fall in one cycle. They take effect in the
+priority below.
+
+1. An accepted NAK n sets next_send to n.
+
+2. A replay timeout sets next_send to base, but only in a cycle in which no
+   ACK or NAK is applied.
+
+3. An accepted ACK n with next_send between base and n sets next_send to
+   n + 1.
+
+4. A frame taken by the scheduler advances next_send by one.
+
+A NAK in the cycle in which the scheduler takes a frame does not stop that
+frame, which is sent whole. If the taken frame was new, sent_end still
+advances past it, so the replay from n resends it too.
 
 ``link_ctrl`` takes one ``bc_fifo`` entry per cycle whenever one is present,
 and never waits for ``csr``, ``tap_engine`` or a slot. A read that arrives
@@ -692,12 +775,18 @@ the ACKs that free slots.
 Replay timer
 ------------
 
-The replay timer counts core cycles while base differs from sent_high + 1. It
-is cleared when base advances or a replay starts. At the programmed timeout it
-sets next_send to base, which resends everything unacknowledged and covers a
-lost NAK. The default timeout is 256 x 16 = 4096 cycles, or 4.1 us, which is
-longer than the round-trip bound of 2.16 us below plus one frame, so an ACK on
-its way never causes a resend.
+While CONTROL bit 0 is set, the replay timer counts core cycles in which base
+differs from sent_end. It is cleared by every applied ACK or NAK, by its own
+timeout, while it is disabled and while nothing is unacknowledged. It fires
+16 x REPLAY_TIMEOUT + 1 cycles after it starts, with a REPLAY_TIMEOUT of 0
+taken as 1, and sets next_send to base. This resends everything
+unacknowledged and covers a lost NAK. The default timeout is 256 x 16 = 4096
+cycles, or 4.1 us, which is longer than the round-trip bound of 2.16 us below
+plus one frame, so an ACK on its way never causes a resend.
+
+A timeout in a cycle in which an ACK or NAK is applied is dropped, and the
+timer starts again from 0. The ACK moves base in that cycle, so a timeout
+applied with it would leave next_send behind base (counterexample 5).
 
 Window and round-trip bound
 ---------------------------
@@ -743,11 +832,12 @@ before it may still be on their way. A stale ACK 0 could otherwise acknowledge
 the new restart frame, which also has number 0, and later stale ACKs could free
 frames that were never received. After a core reset the scheduler therefore
 sends fill frames for ``QUIET_CYCLES`` = 4096 core cycles, and ``link_ctrl``
-discards every ACK and NAK in that time.
+discards every ACK and NAK in that time without counting it.
 
 The quiet period must outlast the latest stale packet. The last frame sent
 before the reset left ``dac_code`` no later than the reset. Its ACK or NAK
-reaches ``link_ctrl`` at most one round trip later, and a packet still in
+reaches ``link_ctrl`` at most one round trip later, and that includes any time
+for which the deserializer holds the ACK back (section 9.6). A packet still in
 transit adds the back-channel latency.
 
 ::
@@ -765,8 +855,91 @@ counter a plain 12-bit count.
 At the end of the quiet period ``link_ctrl`` asks the framer for the restart
 frame (type restart, seq 0, count 0, slot 0). Until the restart frame is
 acknowledged the effective window limit is 1, so only the restart frame is
-sent, and it is resent by the timer or by a NAK 0. Its acknowledgment sets
-STATUS bit 6, and normal operation follows with base = 1.
+sent, and it is resent by the timer or by a NAK 0. Only ACK 0, alone or as the
+ACK half of an ACK+NAK packet, acknowledges it. The window is empty until the
+restart frame is sent and then holds only 0, so an ACK 1 or a NAK 1 is counted
+in WINDOW_ERRORS and ignored, although it would imply that frame 0 was
+received. The acknowledgment sets STATUS bit 6, and normal operation follows
+with base = 1.
+
+Deserializer rules
+------------------
+
+The replay rules above hold only if the display's deserializer answers as
+follows.
+
+1. It sends an ACK only in answer to a good numbered frame: the restart frame,
+   the data or control frame that it expects, or a duplicate, which it may
+   acknowledge again.
+
+2. It sends no ACK for a fill frame, and none unprompted, such as a periodic
+   repeat of its last ACK. After a core reset such an ACK 0 would acknowledge
+   a restart frame that was corrupted on the line (counterexample 3).
+
+3. It may send a NAK for a corrupted frame or for a numbered frame that
+   follows a gap.
+
+4. It may hold a pending ACK back to acknowledge several frames at once, but
+   the ACK must still be applied within the round-trip bound of 2.16 us,
+   counted from the last symbol at ``dac_code`` of the newest frame that it
+   acknowledges. The quiet period covers that bound with 1.8 us to spare. An
+   ACK held past the end of the quiet period would acknowledge the next
+   restart frame before that frame was received (counterexample 4).
+
+A deserializer that cannot keep rule 2 needs a packet type of its own for the
+restart acknowledgment.
+
+Link-control pipeline
+---------------------
+
+``link_ctrl`` handles a back-channel entry in the three core cycles below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - Read and decode
+     - The entry is taken from ``bc_fifo`` in the first cycle in which it is
+       present and decoded into a register. WRITE, READ and TAP entries go on
+       to ``csr`` and ``tap_engine`` from this register.
+   * - Window check
+     - The ACK and NAK numbers are checked against the window and turned into
+       offsets from base.
+   * - Apply
+     - The pointers and their slots take their new values, and the outputs to
+       the framer and the scheduler are registered.
+
+The window check uses the base that the apply stage writes in the same cycle.
+A number n passes when d <= (n - base) mod 256 < (sent_end - base) mod 256,
+where d is the move of base in that cycle, and its offset is counted from the
+moved base. Without this bypass, two ACKs in consecutive cycles are both
+checked against the old base, and the second, applied with its offset against
+the new base, leaves base and its slot one frame apart (counterexample 6). The
+check uses sent_end from before a frame taken in the same cycle.
+
+next_send, sent_end and next_build are kept as offsets from base, each from 0
+to 72. Base, next_send and next_build each have their slot in a mod-72
+counter, and the apply stage forms the slot of a named frame as the slot of
+base plus its offset. Base and next_send also carry a quarter address, 7 x
+slot. The first entry of a slot, 28 x slot, is the quarter address with two
+zero bits appended, so no multiplier sits in the NAK path.
+
+The outputs to the scheduler (``next_frame_stored`` and the address of the
+frame at next_send) and to the framer (``slot_free`` and ``build_slot``) are
+registered from the values that the pointers take at the same clock edge. They
+include every update of the cycle and are never one cycle older than the
+pointers. An offer registered from the old pointers could name a frame whose
+slot an ACK has just freed (counterexample 7).
+
+The scheduler reads the slot of a frame that it has taken for 55 cycles.
+``slot_free`` is clear while ``build_slot`` is that slot, even after an ACK
+has freed it, so the framer never overwrites a frame that is being read
+(counterexample 8). The case arises only when all 72 slots were held as the
+frame was taken. A frame that finds no free slot for this reason is dropped
+and counted in OVERFLOW_COUNT like any other, although fewer than 72 frames
+are then stored.
 
 
 Encoder, mapper and precoder
@@ -836,23 +1009,36 @@ The FFE has four taps and the shaping filter ``FIR_TAPS`` - 3, so their
 convolution has exactly ``FIR_TAPS`` taps. The magnitude of each acc_j is at
 most (64 + 127 + 64 + 64) x 2^(``FIR_TAPS`` - 4), so no c_j exceeds 319 in
 magnitude and 10 signed bits hold every tap. At the reset FFE values and
-``FIR_TAPS`` = 10, s = (1, 6, 15, 20, 15, 6, 1) and
-c = (0, 1, 4, 9, 13, 9, 4, 1, 0, 0). Their magnitudes add up to 41, so out(n)
-stays within -123 to 123 and the codes within 5 to 251.
-
-After a core reset the active taps are zero, so every DAC code is 8'h80, and
-the tap engine computes the set for the reset FFE values like any change. The
-first frame after release reaches the FIR before that set is ready, so the
-first swap comes at the start of the second frame, and no code computed with
-non-zero taps depends on symbols from before the reset.
+``FIR_TAPS`` = 9, s = (1, 5, 10, 10, 5, 1) and
+c = (0, 1, 6, 13, 13, 6, 1, 0, 0). Their magnitudes add up to 40, so out(n)
+stays within -120 to 120 and the codes within 8 to 248.
 
 The tap engine recomputes every c_j serially on any FFE change, one multiply
-and add per cycle and at most 4 x ``FIR_TAPS`` cycles, into shadow registers.
-It raises ready two cycles after its last shadow write and writes no shadow
-register while ready is set. A change that arrives while it computes restarts
-the computation. A change that arrives while ready is set is held as pending
-until the swap, and the computation then starts again with the current FFE
-values.
+and add per cycle, into shadow registers. The computation has
+T = 4 x (``FIR_TAPS`` - 3) terms, 24 at 9 taps. For a change in cycle c the
+last shadow write is at the edge that ends cycle c + T + 3, within the
+4 x ``FIR_TAPS`` cycles allowed, and ready is set from cycle c + T + 6, two
+cycles after that write. The engine writes no shadow register while ready is
+set. A change that arrives while it computes, including the two cycles after
+the last write, restarts the computation. A change that arrives while ready
+is set is held as pending until the swap, and the computation then starts
+again with the current FFE values.
+
+Every accepted FFE write and every TAP update counts as a change, also when
+the saturated value equals the old one, so it always leads to a new
+computation and a swap. A TAP packet whose index b1 is above 3 is ignored and
+not counted.
+
+After a core reset the active taps are zero and their level offset is 128, so
+every DAC code is 8'h80. The FIR's pipeline registers have no reset, so the
+DAC register is held at the idle code for two more cycles after the release,
+until values computed from the cleared taps reach it. The tap engine computes
+the set for the reset FFE values like a change in the last reset cycle, so
+ready rises T + 6 cycles after the release, which is 30 cycles at 9 taps and
+26 to 50 over the accepted range of 8 to 14. The first frame's start word
+reaches the FIR before that, so the first swap comes at the start word of the
+second frame. ``dac_code`` stays at the idle code until that swap, and no code
+computed with non-zero taps depends on symbols from before the reset.
 
 Tap swap
 --------
@@ -897,9 +1083,11 @@ the DAC pins, for a NAK that arrives at a frame boundary.
 
    3 x 12.8 ns + 20 x 1.0 ns = 58.4 ns
 
-The pipeline is given below, counted from the ``bc_clk`` edge that launches the
-last byte to the ``core_clk`` edge that puts symbol 0 of the resent start word
-on ``dac_code``.
+The stages of the RTL are given below, counted from the ``bc_clk`` edge that
+launches the last byte to the ``core_clk`` edge that puts symbol 0 of the
+resent start word on ``dac_code``. The NAK is applied at the edge just before
+a frame boundary, and the first core edge after the buffer write comes within
+1 ns of it.
 
 .. list-table::
    :header-rows: 1
@@ -907,13 +1095,13 @@ on ``dac_code``.
 
    * - Step
      - Domain
-     - Cycles
+     - Edges
      - Total (ns)
    * - Byte register
      - ``bc_clk``
      - 1
      - 12.8
-   * - Parser and CRC-8
+   * - Parser and CRC-8 into the entry register
      - ``bc_clk``
      - 1
      - 25.6
@@ -921,58 +1109,74 @@ on ``dac_code``.
      - ``bc_clk``
      - 1
      - 38.4
-   * - Pointer synchronizer, including phase
+   * - Pointer synchronizer, head read straight from storage
      - core
-     - 3
+     - 2
+     - 40.4
+   * - NAK decode
+     - core
+     - 1
      - 41.4
-   * - ``bc_fifo`` read and NAK decode
+   * - Window check
      - core
      - 1
      - 42.4
-   * - Window check, slot and address
+   * - Apply, offer registered from the new pointers
+     - core
+     - 1
+     - 43.4
+   * - SRAM read, requested at the boundary from the offer registers
+     - core
+     - 1
+     - 44.4
+   * - Bank multiplexer and transport registers
      - core
      - 2
-     - 44.4
-   * - Scheduler decision
-     - core
-     - 1
-     - 45.4
-   * - SRAM read
-     - core
-     - 1
      - 46.4
-   * - Transport register
+   * - Scheduler word register
      - core
      - 1
      - 47.4
-   * - Scheduler, RS encoder, mapper and precoder
+   * - RS encoder
+     - core
+     - 1
+     - 48.4
+   * - Mapper and precoder
+     - core
+     - 1
+     - 49.4
+   * - FIR, symbol history and two adder stages
      - core
      - 3
-     - 50.4
-   * - FIR
-     - core
-     - 3
-     - 53.4
+     - 52.4
    * - DAC output register
      - core
      - 1
-     - 54.4
+     - 53.4
 
-The pipeline takes 3 ``bc_clk`` cycles plus 16 core cycles, four under the
-budget on paper. A lost synchronizer phase adds one more core cycle, and the
-Gray bus delay (at most 500 ps) and the insertion delays of the two trees fall
-within that cycle, so the worst case is about 55.4 ns. Three core cycles (3 ns)
-are spare for transport stages that placement may show to be needed. The frame
-cadence of 60 cycles is even, so every frame boundary falls on the same read
-phase and the decision step never waits for one.
+The path takes 3 ``bc_clk`` cycles plus the synchronizer phase plus 15 core
+cycles, at most 53.4 ns. A synchronizer that resolves one cycle late adds a
+core cycle, and so can the Gray bus delay of at most 500 ps and the difference
+in insertion delay between the two clock trees, since each only moves the
+capture to a later core edge. The worst case is therefore 54.4 ns, 4 ns under
+the budget. The frame cadence of 60 cycles is even, so every frame boundary
+falls on the same read phase and the boundary read never waits for one.
 
-The bench measures the latency from the ports with NAKs that name an
-unacknowledged frame while no replay is active. It sweeps the arrival of the
-last NAK byte over one frame period in steps of at most one core cycle, by
-choosing the ``bc_clk`` edge and the phase of ``bc_clk`` against
-``core_clk``. The smallest latency within a frame period belongs to the NAK
-that just makes a frame boundary, and the largest of these minima over the
-phases tried is reported against 58.4 ns.
+The workload bench run measures the latency from the ports. It sends 17 NAKs
+that name an unacknowledged frame while no replay is active, with the last
+byte at 12 phases 5 ns apart over the frame period and then at 5 phases
+0.8 ns apart after the best one. It reports the smallest latency, which
+belongs to the NAK that just makes a frame boundary, and fails above 58.4 ns.
+In ``signoff run --only bench`` at commit 0ab1f2e it reported the figure
+below, 52.5 ns at the 1.000 ns core period, against 58.4 ns.
+
+::
+
+   FIGURE nak_latency_core_cycles 52.5
+
+The figure holds for the phase relation between ``bc_clk`` and ``core_clk``
+in that run. It is not the worst over all phase relations, which the stage
+count above bounds at 54.4 ns.
 
 
 Floorplan
@@ -1008,11 +1212,11 @@ The estimate and the figures of the first synthesis are given below.
      - 5,618
      - 25,227
      - 194.5 x 129.7
-   * - From synthesis run ...
-     - not yet run
+   * - Run place-taps9, FIR_TAPS 9, scan flops and 3,620 taps
+     - 7,968
      - 5,618
-     - not yet run
-     - not yet run
+     - 26,366
+     - 198.9 x 132.6
 
 SRAM island
 -----------
@@ -1046,23 +1250,23 @@ given below.
 
    * - Region
      - x, estimate (um)
-     - x, from synthesis run ...
+     - x, run place-taps9 (um)
      - Contents
    * - West
      - 0 to 42
-     - not yet run
+     - 0 to 50.1
      - Four lane slices, lane 0 north, each with its receiver, its
        ``lane_fifo`` and its own clock tree. Deskew, ``line_buffer`` and
        framer at the east end.
    * - Centre
      - 42 to 134
-     - not yet run
+     - 50.1 to 141.0
      - SRAM island, ``stream_pipe`` stage 1 between the island and the north
        edge and stage 2 between the island and the south edge. The
        pass-through pins lie over this band.
    * - East
      - 134 to 194.5
-     - not yet run
+     - 141.0 to 198.9
      - ``tx_scheduler``, ``rs_encoder`` and ``pam4_mapper`` along the middle,
        ``tx_fir`` against the east edge, ``bc_rx``, ``bc_fifo`` and
        ``link_ctrl`` at the south-east corner, ``csr`` and ``tap_engine``
@@ -1262,44 +1466,284 @@ Choice of FIR_TAPS
 ==================
 
 The FIR tap count moves the size of the block more than any other parameter.
-It is planned at 10 and accepted from 8 to 14. The final value is set from the
-cell count against the estimate of 50,000 cells and the SLVT share of at most
-25%. The values tried are given below.
+It was planned at 10 and is accepted from 8 to 14. The full design was placed
+at 8, 9 and 10 taps with the same RTL otherwise (``make place``, 4 threads
+each), and 9 taps give the placed cell count nearest the estimate of 50,000
+cells, so ``FIR_TAPS`` is 9. Nine taps keep the four FFE taps and a six-tap
+binomial shaping filter. The counts below leave out tap cells and macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 18 32
+   :widths: 12 18 16 24 30
 
    * - FIR_TAPS
-     - Cells
+     - Placed cells
      - SLVT share
-     - Setup WNS
+     - ``core_clk`` WNS at placement
      - Run
    * - 8
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 48,982
+     - not read
+     - not read
+     - place-taps8, commit a33c1f1 with 8 taps
+   * - 9
+     - 50,302
+     - 6.6%
+     - +109.7 ps
+     - place-taps9, commit a33c1f1
    * - 10
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-   * - 12
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-   * - 14
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 51,290
+     - 5.7%
+     - +60.6 ps
+     - place-run4, commit b8be8c5
+
+Larger counts were not tried, since each tap adds about 1,000 placed cells
+and 10 taps already lie above the estimate.
+
+The bench passes at 9 taps (``signoff run --only design,bench``, 19 of 19
+items, commit a33c1f1).
 
 
 Protocol models
 ===============
 
-The replay protocol is model-checked with two Murphi models, one of the
-messages and one of the link-control pipeline. What they check and what they
-leave out is described in this section once they have been run.
+The replay protocol was model-checked with two Murphi models before the RTL of
+``link_ctrl``, ``tx_scheduler`` and the replay buffer was written.
+``model/messages.m`` holds the messages between serializer and deserializer,
+and ``model/pipeline.m`` holds the link-control pipeline cycle by cycle. Both
+are run by ``make model`` (``model/run.sh``), outside CI. It translates each
+model with rumur 2025.02.02, compiles the C with ``-O2 -mcx16``, runs it on one
+thread with a limit of 300 s, and fails on a time-out, an error or a missing
+state count. Fields that a state does not use are left undefined, so that
+they do not multiply the states.
+
+The results of the last run are given below. Both models pass with every
+decision of this section in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 14 16
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``model/messages.m``
+     - 1,577,994
+     - 13,081,588
+     - 101 s
+     - no error
+   * - ``model/pipeline.m``
+     - 125,490
+     - 8,017,724
+     - 125 s
+     - no error
+
+Messages model
+--------------
+
+The messages model holds the serializer's pointers and slot table, the line
+as a queue of frames, the back channel as a queue of packets, and a go-back-N
+deserializer. Any of its actions can come next: the framer builds a frame or
+drops one for want of a slot, the scheduler sends a frame, the replay timer
+expires, WINDOW_LIMIT is written, and the serializer takes a packet. The line
+may corrupt a numbered frame or a fill frame, and the deserializer answers that
+with nothing, a NAK or an ACK+NAK. The back channel may lose a packet. A core
+reset may come at any time, and the frames and packets then in flight,
+including an ACK that the deserializer holds, are marked as stale. Power-up is
+a core reset while the deserializer expects any number. The faults and resets
+can stop at any point, after which the line loses nothing.
+
+Its sizes are reduced as below, at the smallest size at which requests
+collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Model
+     - Design
+   * - Sequence numbers
+     - 8
+     - 256
+   * - Slots
+     - 4
+     - 72
+   * - Window limit
+     - 1 to 3, written at any time
+     - 1 to 71
+   * - Frames on the line
+     - 2
+     - as many as a round trip holds
+   * - Packets on the back channel
+     - 2
+     - as many as a round trip holds
+
+It checks that no stale acknowledgment is accepted, that no acknowledgment is
+accepted from a deserializer that has not taken the restart frame, and that no
+frame is acknowledged before it is delivered. The scheduler must read only a
+slot that holds the frame it names, and the framer must never overwrite a
+stored frame. The deserializer must never deliver a frame from before the
+reset after the restart frame, nor a new frame before it. The pointers must
+stay in order, the window limit must hold (1 until the restart frame is
+acknowledged), each slot must be held exactly while its frame is stored, and
+the numbers on the line must be unambiguous. From every state a state must be
+reachable in which new data is delivered.
+
+It leaves out time. The replay timer may expire whenever a frame is
+outstanding, so the timeout's length is not checked, and the quiet period
+lasts until every stale frame and packet is gone, so its length rests on the
+calculation of section 9.5, not on the model. Fill frames are not queued on
+the line. Control frames behave as data frames, and frame content, CRC, read
+responses, register writes and tap updates are not modelled.
+
+Pipeline model
+--------------
+
+The pipeline model holds ``link_ctrl``'s pointers, slot counters, window check
+register and registered outputs, the scheduler's read of a taken frame and
+the framer's write of a frame. Each rule is one core cycle with its inputs
+chosen freely: a decoded entry (none, ACK, NAK or ACK+NAK) that names a number
+from one before base to one past the window, a replay timeout, a frame
+boundary, and the start or end of a frame in the framer. Only the bypasses
+that this specification states are modelled. It starts with the restart frame
+built in slot 0.
+
+Its sizes are 8 sequence numbers, 5 slots, a window limit of 2 and frame
+boundaries at least 2 cycles apart instead of 60. The slot count does not
+divide the sequence count, as 72 does not divide 256, so every slot comes from
+the slot counters. With a window limit of 2 the buffer still fills, because
+the framer runs ahead of the line.
+
+It checks that the slot computed for a NAK holds the named frame, that the
+scheduler reads a slot that holds the offered frame and that the framer is not
+writing, that the offered frame lies between base and sent_end, and that the
+window limit holds. The framer must never start into a slot that holds a stored
+frame or that the scheduler is reading. The pointers must stay in order, the
+slot counters must agree with the slot of base, and every stored frame must be
+in its slot. From every state a state must be reachable in which a new frame
+is sent.
+
+It leaves out the line and the deserializer, since the entries are chosen
+freely, and the ``bc_fifo`` read and decode register, which only delays an
+entry. A read of a taken frame lasts until the next boundary instead of 55
+cycles. The core reset, the quiet period, the timer's count and WINDOW_LIMIT
+writes are not modelled.
+
+Counterexamples and decisions
+-----------------------------
+
+The models found the eight counterexamples below while they were written.
+Each forced a decision that this specification states, and each scenario is
+replayed by a bench run from the ports, except scenario 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 40 26 18
+
+   * - No.
+     - Model
+     - Scenario
+     - Decision
+     - Bench run
+   * - 1
+     - messages
+     - The restart frame 0 is sent, and the replay timer expires, so next_send
+       becomes 0. The deserializer takes the first copy and returns ACK 0, so
+       base becomes 1. next_send stays 0, and the scheduler resends frame 0
+       from a slot that is now free and may be under the framer.
+     - An accepted ACK n moves next_send to n + 1 when next_send lies between
+       base and n (section 9.2).
+     - ``+test=restart``
+   * - 2
+     - messages
+     - After the quiet period the restart frame is built in slot 0 and not yet
+       sent, so base = sent_end = 0. A corrupted fill frame makes the
+       deserializer, which still expects 1 from before the reset, send NAK 1.
+       Tested as n in [base, sent_high] with sent_high = 255, NAK 1 is accepted
+       and acknowledges a restart frame that was never sent.
+     - The window is tested against sent_end and is empty when base equals
+       sent_end (section 9.1).
+     - ``+test=restart``
+   * - 3
+     - messages
+     - The deserializer expects 1 from before the reset, and the restart frame
+       is corrupted on the line. The deserializer repeats ACK 0 unprompted,
+       the serializer takes it as the restart acknowledgment and sends frame
+       1, and the deserializer delivers frame 1 without the restart frame.
+     - The deserializer sends an ACK only in answer to a good numbered frame
+       (section 9.6).
+     - ``+test=restart``
+   * - 4
+     - messages
+     - A restart frame is on the line when the core is reset. The deserializer
+       takes it and holds ACK 0, the quiet period ends, the next restart frame
+       is sent, and the held ACK 0 acknowledges it before it has been
+       received.
+     - The quiet period covers the deserializer's ACK holding time, which the
+       deserializer rules bound (sections 9.5 and 9.6).
+     - ``+test=resets``
+   * - 5
+     - pipeline
+     - Frame 0 is sent. ACK 0 is applied in the cycle in which the replay timer
+       expires. The timeout sets next_send to base = 0 while the ACK sets base
+       to 1, so next_send lies behind base.
+     - A timeout in a cycle with an applied ACK or NAK is dropped, and
+       next_send follows the priority of section 9.2.
+     - none
+   * - 6
+     - pipeline
+     - Two ACK 0 entries arrive in consecutive cycles. The second is checked
+       against the old base 0 while the first is applied, and is then applied
+       with offset 0 against the slot of base 1. Base becomes 1 with the slot
+       of frame 2, and later NAKs compute the wrong slot.
+     - The window check uses the base that the apply stage writes in the same
+       cycle (section 9.7).
+     - ``+test=collisions``
+   * - 7
+     - pipeline
+     - The restart frame is sent and the replay timer sets next_send to 0. In
+       the next cycle ACK 0 is applied, but the offer registered in that cycle
+       from the old pointers names frame 0 in slot 0, and the next frame
+       boundary takes frame 0 from the slot that has just been freed.
+     - The outputs of ``link_ctrl`` are registered from the next values of the
+       pointers (section 9.7).
+     - ``+test=restart``
+   * - 8
+     - pipeline
+     - Frame m is sent from slot s while the buffer is full, so the next build
+       slot is s. While the scheduler reads slot s, ACK m is applied, and the
+       framer starts its next frame into slot s over the frame being read.
+     - The slot being read is not free, and a frame dropped for that reason
+       counts in OVERFLOW_COUNT (section 9.7).
+     - ``+test=window``
+
+Scenario 5 is not caught by any bench run. It needs an ACK applied in exactly
+the cycle in which the timer expires, which the bench cannot arrange from the
+ports, and a scratch RTL change that applied the timeout in that cycle passed
+every run. Only the pipeline model covers that decision.
+
+A NAK in the cycle in which the scheduler takes a frame was also checked, and
+the rule of section 9.2 (the taken frame is sent, and the replay from n
+resends it if it was new) needed no change.
+
+Each model is seen to fail on a patch under ``tests/cases`` that puts a fault
+back, applied to a copy of the model and run with ``model/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Patch
+     - Fault
+     - Failing check
+   * - ``model_messages_no_quiet.patch``
+     - The quiet period is skipped, so ACKs from before the reset reach the
+       window check.
+     - stale acknowledgment accepted
+   * - ``model_pipeline_nak_window.patch``
+     - A NAK that names sent_end, the frame after the last one sent, is
+       accepted.
+     - slot computed for the NAK does not hold the named frame

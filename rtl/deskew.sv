@@ -50,7 +50,6 @@ module deskew (
   logic [3:0]      waiting;
   logic [3:0]      give_up;
   logic            lock_now;
-
   logic [3:0]      skip;
   logic [3:0]      drained;
 
