@@ -118,6 +118,8 @@ package argyle_bench_pkg;
     int          current_line;
     int          current_index;
     real         balance_ns;
+    longint      blank_column;
+    int          blank_columns;
 
     // line store
     longint      line_first [$];
@@ -152,6 +154,8 @@ package argyle_bench_pkg;
       current_line = -1;
       current_index = 0;
       balance_ns = 0.0;
+      blank_column = -1;
+      blank_columns = 0;
     endfunction
 
     function logic [31:0] line_word(input int line, input int index);
@@ -185,6 +189,12 @@ package argyle_bench_pkg;
       sr_hunt = to_sr + 2;
     endfunction
 
+    // The SR takes the place of the BS that comes count blanking starts from now
+    function void scrambler_reset_after(input int count);
+      bs_count = bs_count - (bs_count % sr_interval) + sr_interval - count;
+      hunt_scrambler_reset();
+    endfunction
+
     function void start_blanking(output logic [8:0] symbol);
       bit is_sr;
       int length;
@@ -195,6 +205,7 @@ package argyle_bench_pkg;
       bs_count++;
       symbol = {1'b1, is_sr ? K28_0 : K28_5};
       if (is_sr) sr_columns.push_back(column_count);
+      blank_column = column_count;
       column_ns = LANE_PERIOD_MAX / 4.0;
       if (sr_hunt > 0 || paused || vblank_left > 0) begin
         // Hunt lines are two columns long, except around the SR: BS symbols closer than the skew
@@ -213,6 +224,7 @@ package argyle_bench_pkg;
         picture_pending = 1'b1;
         balance_ns = balance_ns + column_ns * (2 + remaining);
         if (balance_ns > 150.0 || paused) balance_ns = paused ? 0.0 : 150.0;
+        blank_columns = 2 + remaining;
         return;
       end
       line_active = 1'b1;
@@ -230,6 +242,7 @@ package argyle_bench_pkg;
       // are saved up, so that short lines never come in a burst that the framer cannot follow
       needed = int'((60.0 * frames / load - balance_ns) / column_ns) - (length + 3) + 1;
       remaining = (needed > blank_data) ? needed : blank_data;
+      blank_columns = 0;
       balance_ns = balance_ns + column_ns * (length + 3 + remaining) - 60.0 * frames / load;
       if (balance_ns > 150.0) balance_ns = 150.0;
       current_line = line_length.size();
@@ -386,6 +399,26 @@ package argyle_bench_pkg;
       bit_count = bit_count - 40;
       return word;
     endfunction
+
+    // Delay the lane by a few filler bits, which moves its symbol boundaries
+    function void slip(input int count);
+      bits = bits & ~(96'h3FF << bit_count);
+      bits = bits | (96'({5{2'b01}} & ((10'h1 << count) - 1)) << bit_count);
+      bit_count = bit_count + count;
+    endfunction
+
+    // Bit offset of the symbols within a word
+    function int bit_offset();
+      return bit_count % 10;
+    endfunction
+
+    // Word, counted from the next one (1), in which the symbol of a column starts
+    function int word_of_column(input longint column);
+      longint position;
+      position = bit_count + 10 * (column + skew - symbol_index);
+      if (position < 0) return 0;
+      return int'(position / 40) + 1;
+    endfunction
   endclass
 
   // ----------------------------------------------------------------------
@@ -484,6 +517,8 @@ package argyle_bench_pkg;
     longint       current_edge;
     real          edge_time;
     int           naks_sent;
+    int           packet_gap;
+    int           gap_left;
     link_receiver receiver;
     tap_tracker   taps;
 
@@ -499,6 +534,8 @@ package argyle_bench_pkg;
       current_edge = 0;
       edge_time = 0.0;
       naks_sent = 0;
+      packet_gap = 0;
+      gap_left = 0;
     endfunction
 
     function real time_of_edge(input longint number);
@@ -522,6 +559,10 @@ package argyle_bench_pkg;
       logic [7:0] data;
       current_edge = number;
       edge_time = now;
+      if (byte_index >= 5 && gap_left > 0) begin
+        gap_left--;
+        return 8'h00;
+      end
       if (byte_index >= 5) begin
         bit reserved;
         reserved = nak_pending && nak_start_edge >= 0 && nak_start_edge - number < 5;
@@ -550,7 +591,10 @@ package argyle_bench_pkg;
       end
       data = current[8*byte_index +: 8];
       byte_index++;
-      if (byte_index == 5) launched(current, current_source, now);
+      if (byte_index == 5) begin
+        launched(current, current_source, now);
+        gap_left = packet_gap;
+      end
       return data;
     endfunction
 
@@ -986,6 +1030,12 @@ package argyle_bench_pkg;
     int           frames_duplicate;
     int           control_frames_delivered;
 
+    // replay timer: no resend without a NAK before the timeout
+    int           timer_check_cycles;
+    real          timer_start_floor;
+    bit           timer_enabled;
+    int           timer_resends_checked;
+
     function new(input real period);
       core_period = period;
       epoch_started = 1'b0;
@@ -1036,6 +1086,10 @@ package argyle_bench_pkg;
       frames_resent = 0;
       frames_duplicate = 0;
       control_frames_delivered = 0;
+      timer_check_cycles = 0;
+      timer_start_floor = 0.0;
+      timer_enabled = 1'b1;
+      timer_resends_checked = 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1053,6 +1107,7 @@ package argyle_bench_pkg;
       nak_measure_pending = 1'b0;
       window_limit = WINDOW_DEFAULT;
       window_limit_previous = WINDOW_DEFAULT;
+      timer_enabled = 1'b1;
     endfunction
 
     function void core_release(input longint cycle, input real now);
@@ -1097,6 +1152,17 @@ package argyle_bench_pkg;
       end
       if (kind == PACKET_WRITE && packet[15:8] == 8'h02)
         set_window_limit(int'(packet[31:16]), now);
+
+      // The replay timer starts again from 0 at an applied ACK or NAK and when it is enabled
+      if (kind == PACKET_ACK || kind == PACKET_NAK || kind == PACKET_ACK_NAK) timer_start_floor = now;
+      if (kind == PACKET_WRITE && packet[15:8] == 8'h01) begin
+        if (packet[16] && !timer_enabled) timer_start_floor = now;
+        timer_enabled = packet[16];
+      end
+      if ((kind == PACKET_NAK || kind == PACKET_ACK_NAK) && timer_check_cycles > 0) begin
+        bench_log::note("replay timeout check ends at a NAK");
+        timer_check_cycles = 0;
+      end
     endfunction
 
     // Highest base that packets launched before the time allow
@@ -1495,6 +1561,12 @@ package argyle_bench_pkg;
                                     abs, seq, when, words[0], words[FRAME_WORDS - 1], signature[abs][63:32], signature[abs][31:0]));
       end else begin
         signature[abs] = mark;
+      end
+      if (abs <= highest_abs && timer_check_cycles > 0) begin
+        timer_resends_checked++;
+        if (when < timer_start_floor + 3.0 * BC_PERIOD + core_period * timer_check_cycles)
+          bench_log::fail($sformatf("frame %0d resent at %0.1f ns without a NAK, %0.1f ns after the last ACK or timer enable, before the replay timeout of %0d cycles",
+                                    abs, when, when - timer_start_floor, timer_check_cycles));
       end
       if (abs <= highest_abs) frames_resent++;
       else highest_abs = abs;

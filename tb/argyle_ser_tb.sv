@@ -72,6 +72,7 @@ module argyle_ser_tb;
   real            bc_phase;
   real            watchdog_ns;
   bit             finished;
+  bit             core_clock_hold;
 
   prng            random;
   video_source    video;
@@ -86,6 +87,7 @@ module argyle_ser_tb;
   longint         bc_edge;
   bit             core_reset_seen;
   bit             core_reset_pending_release;
+  real            core_reset_time;
   longint         core_release_cycle;
   logic [255:0]   stream_history [4];
 
@@ -114,11 +116,13 @@ module argyle_ser_tb;
     return LANE_PERIOD + (LANE_PERIOD_MAX - LANE_PERIOD) * triangle;
   endfunction
 
+  // The TX PHY divider's clock can stop; it stays low while core_clock_hold is set
   task automatic run_core_clock();
     core_clk = 1'b0;
     forever begin
       #(core_period / 2.0) core_clk = 1'b1;
       #(core_period / 2.0) core_clk = 1'b0;
+      if (core_clock_hold) wait (!core_clock_hold);
     end
   endtask
 
@@ -169,7 +173,8 @@ module argyle_ser_tb;
     stream_history[cycle % 4] = {random.next(), random.next(), random.next(), random.next(),
                                  random.next(), random.next(), random.next(), random.next()};
     stream_in <= stream_history[cycle % 4];
-    if (!core_rst_n) core_reset_seen = 1'b1;
+    // An edge at the very time of the assertion may or may not see it
+    if (!core_rst_n && $realtime > core_reset_time) core_reset_seen = 1'b1;
     if (core_reset_pending_release && core_rst_n) begin
       core_reset_pending_release = 1'b0;
       core_release_cycle = cycle;
@@ -201,6 +206,7 @@ module argyle_ser_tb;
   // ----------------------------------------------------------------------
 
   task automatic core_reset_pulse(input real width);
+    core_reset_time = $realtime;
     core_rst_n = 1'b0;
     decoder.core_reset();
     receiver.core_reset();
@@ -315,11 +321,14 @@ module argyle_ser_tb;
 
   // Counters and status read back through control frames
   task automatic check_registers();
+    bit taps_settled;
+    taps_settled = $realtime - taps.change_time[taps.count() - 1] > taps.swap_limit_ns;
+
     // At most four reads outstanding, the depth of the read queue
     read_register(8'h00, 16'hA75E, 16'hFFFF);
     read_register(8'h02, 16'(window_limit_register), 16'hFFFF);
     read_register(8'h03, 16'(timeout_register), 16'hFFFF);
-    read_register(8'h04, 16'h005F, 16'h005F);
+    read_register(8'h04, 16'h005F, taps_settled ? 16'h00DF : 16'h005F);
     wait_reads(4000.0);
     read_register(8'h07, 16'(expect_packet_errors), 16'hFFFF);
     read_register(8'h08, 16'(receiver.reads_refused_seen), 16'hFFFF);
@@ -327,6 +336,7 @@ module argyle_ser_tb;
     read_register(8'h05, 16'(receiver.overflow_lines), receiver.overflow_accounting ? 16'hFFFF : 16'h0000);
     wait_reads(4000.0);
     read_register(8'h06, 16'(expect_window_errors), expect_window_errors_max > expect_window_errors ? 16'h0000 : 16'hFFFF);
+    if (taps_settled) read_register(8'h14, 16'h0000, 16'h0003);
     wait_packets(2000.0);
     wait_reads(4000.0);
     if (expect_window_errors_max > expect_window_errors &&
@@ -339,6 +349,80 @@ module argyle_ser_tb;
     end
   endtask
 
+  // Resends without a NAK are held to the programmed replay timeout
+  task automatic check_timer_resends(input bit enable);
+    receiver.timer_check_cycles = enable ? 16 * ((timeout_register == 0) ? 1 : timeout_register) + 1 : 0;
+  endtask
+
+  // A lane reset across which the lane's bit offset moves. The lane is released three words
+  // before the last BS ahead of an SR, so it must lock on that BS and be valid from the SR.
+  task automatic relock_before_sr(input int lane);
+    longint reset_column;
+    longint bs_column;
+    longint sr_column;
+    int     known;
+    int     old_offset;
+    while (video.active_left() < 20) #(1.0);
+    reset_column = video.column_count;
+    receiver.allow_loss(reset_column - 100, reset_column + 1000000);
+    receiver.forbid_delivery(reset_column + 32, reset_column + 1000000);
+    lane_rst_n[lane] = 1'b0;
+    @(posedge lane_clk[lane]);
+    #(0.5);
+    old_offset = serializer[lane].bit_offset();
+    serializer[lane].slip((old_offset == 7) ? 4 : 3);
+
+    known = video.sr_columns.size();
+    video.scrambler_reset_after(4);
+    while (video.sr_hunt > 3) #(1.0);
+    bs_column = video.blank_column + video.blank_columns;
+    if (serializer[lane].word_of_column(bs_column) < 3)
+      bench_log::fail($sformatf("lane %0d has already sent column %0d, too late to release it before", lane, bs_column));
+    while (serializer[lane].word_of_column(bs_column) > 3) begin
+      @(posedge lane_clk[lane]);
+      #(0.5);
+    end
+    lane_rst_n[lane] = 1'b1;
+    bench_log::note($sformatf("lane %0d reset with its bit offset moved from %0d to %0d, released 3 words before the BS at column %0d",
+                              lane, old_offset, serializer[lane].bit_offset(), bs_column));
+
+    while (video.sr_columns.size() == known) #(20.0);
+    sr_column = video.sr_columns[known];
+    receiver.allow_to[receiver.allow_to.size() - 1] = sr_column;
+    receiver.forbid_to[receiver.forbid_to.size() - 1] = sr_column;
+    wait_lines(4, 6000.0);
+  endtask
+
+  // Packets that wait in the back-channel buffer while core_clk is stopped all take effect, in
+  // order, once it runs again. Seven packets fill seven of the eight entries.
+  task automatic packets_with_core_stopped(input int round);
+    core_clock_hold = 1'b1;
+    @(negedge core_clk);
+    bench_log::note("core_clk stopped");
+    if (round == 0) begin
+      write_register(8'h02, 16'd40);
+      read_register(8'h02, 16'd40, 16'hFFFF);
+      write_register(8'h03, 16'd300);
+      read_register(8'h03, 16'd300, 16'hFFFF);
+      write_register(8'h02, 16'd50);
+      read_register(8'h02, 16'd50, 16'hFFFF);
+      read_register(8'h00, 16'hA75E, 16'hFFFF);
+    end else begin
+      write_register(8'h03, 16'd301);
+      read_register(8'h03, 16'd301, 16'hFFFF);
+      write_register(8'h02, 16'd36);
+      read_register(8'h02, 16'd36, 16'hFFFF);
+      write_register(8'h03, 16'd256);
+      read_register(8'h03, 16'd256, 16'hFFFF);
+      read_register(8'h00, 16'hA75E, 16'hFFFF);
+    end
+    wait_packets(2000.0);
+    #(4.0 * BC_PERIOD);
+    core_clock_hold = 1'b0;
+    bench_log::note("core_clk running again");
+    wait_reads(4000.0);
+  endtask
+
   task automatic finish_test();
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
@@ -348,6 +432,8 @@ module argyle_ser_tb;
     $display("NOTE lines delivered %0d (%0d words), lost where allowed %0d, lost to overflow %0d, tap sets %0d, swaps %0d, decoder hypotheses at most %0d",
              receiver.lines_delivered, receiver.words_delivered, receiver.lines_lost_allowed,
              receiver.overflow_lines, taps.count(), taps.swaps_seen, decoder.max_hypotheses);
+    if (receiver.timer_resends_checked > 0)
+      $display("NOTE resends held to the replay timeout %0d", receiver.timer_resends_checked);
     if (bench_log::failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failure(s), first shown above", bench_log::failures);
     $finish;
@@ -419,6 +505,7 @@ module argyle_ser_tb;
       receiver.forbid_to[receiver.forbid_to.size() - 1] = sr_column;
       wait_lines(4, 6000.0);
     end
+    relock_before_sr(1);
 
     // bc reset during a packet; the interrupted write must not take effect
     sender.send(PACKET_WRITE, 8'h03, 8'hE8, 8'h03);
@@ -506,10 +593,16 @@ module argyle_ser_tb;
       receiver.allow_loss(reset_column - 100, reset_column + 1000000);
       lane_rst_n = 4'b0000;
       #(30.0);
+
+      // No lane reads valid while all are held in reset
+      read_register(8'h04, 16'h0040, 16'h005F);
+      wait_packets(1000.0);
+      #(4.0 * BC_PERIOD + 20.0);
       set_skews(settings[round][0], settings[round][1], settings[round][2], settings[round][3]);
       lane_rst_n = 4'b1111;
       bench_log::note($sformatf("lane skews now %0d %0d %0d %0d", settings[round][0], settings[round][1],
                                 settings[round][2], settings[round][3]));
+      wait_reads(3000.0);
       wait_scrambler_reset(sr_column);
       receiver.allow_to[receiver.allow_to.size() - 1] = sr_column + 64;
       wait_lines(6, 6000.0);
@@ -598,6 +691,17 @@ module argyle_ser_tb;
     read_register(8'h12, 16'(taps.ffe_now[2] & 8'hFF), 16'h00FF);
     read_register(8'h13, 16'(taps.ffe_now[3] & 8'hFF), 16'h00FF);
     wait_reads(3000.0);
+
+    // With no change outstanding the taps are neither ready nor pending. Reads 6 bc_clk cycles
+    // apart fall 16.8 core cycles apart in the 60-cycle frame period.
+    sender.ack_enabled = 1'b0;
+    sender.packet_gap = 1;
+    wait_packets(1000.0);
+    for (int i = 0; i < 4; i++) read_register(8'h14, 16'h0000, 16'h0003);
+    wait_packets(1000.0);
+    sender.packet_gap = 0;
+    sender.ack_enabled = 1'b1;
+    wait_reads(3000.0);
     if (taps.swaps_seen < 10)
       bench_log::fail($sformatf("only %0d tap swaps seen at the DAC", taps.swaps_seen));
     drain(6000.0);
@@ -624,6 +728,23 @@ module argyle_ser_tb;
     receiver.corrupt_data = 1;
     read_register(8'h01, 16'h0001, 16'hFFFF);
     wait_reads(4000.0);
+
+    // Back-channel packets held while core_clk is stopped. Three packets between the two rounds
+    // move the buffer's write pointer, so that every entry holds a packet overtaken by later ones
+    // in one of the rounds.
+    drain(6000.0);
+    video.paused = 1'b1;
+    sender.ack_enabled = 1'b0;
+    wait_packets(1000.0);
+    wait_ns(200.0);
+    packets_with_core_stopped(0);
+    read_register(8'h01, 16'h0001, 16'hFFFF);
+    read_register(8'h02, 16'd50, 16'hFFFF);
+    read_register(8'h00, 16'hA75E, 16'hFFFF);
+    wait_reads(4000.0);
+    packets_with_core_stopped(1);
+    sender.ack_enabled = 1'b1;
+    video.paused = 1'b0;
     drain(6000.0);
     check_nak_count = 1'b1;
     check_registers();
@@ -684,10 +805,16 @@ module argyle_ser_tb;
     receiver.forbid_delivery(reset_column + 32, reset_column + 1000000);
     lane_rst_n[2] = 1'b0;
     #(20.0);
+
+    // While lane 2 is held in reset it reads not valid and the deskew unlocked
+    read_register(8'h04, 16'h0056, 16'h005F);
+    wait_packets(1000.0);
+    #(4.0 * BC_PERIOD + 20.0);
     while (video.active_left() < 20) #(1.0);
     lane_rst_n[2] = 1'b1;
     bench_log::note($sformatf("lane 2 released mid-line at column %0d, next SR %0d BS later", video.column_count,
                               (video.sr_interval - video.bs_count % video.sr_interval) % video.sr_interval));
+    wait_reads(3000.0);
     wait_lines_started(10);
     wait_scrambler_reset(sr_column);
     receiver.allow_to[receiver.allow_to.size() - 1] = sr_column;
@@ -702,6 +829,7 @@ module argyle_ser_tb;
   task automatic withhold(input int limit, input real extra_ns);
     longint base;
     real    limit_time;
+    check_timer_resends(1'b1);
     sender.ack_enabled = 1'b0;
     receiver.overflow_accounting = 1'b1;
     video.load = 0.85;
@@ -724,6 +852,7 @@ module argyle_ser_tb;
     withhold(36, 3000.0);
     video.paused = 1'b1;
     sender.ack_enabled = 1'b1;
+    check_timer_resends(1'b0);
     wait_ns(3000.0);
     video.load = 0.7;
     video.paused = 1'b0;
@@ -753,6 +882,7 @@ module argyle_ser_tb;
       bench_log::fail("the replay timer did not resend the 71 stored frames and start again");
     // ACKs resume while a stored frame is being read for the second replay
     sender.ack_enabled = 1'b1;
+    check_timer_resends(1'b0);
     video.load = 0.7;
     wait_lines(4, 5000.0);
     if (receiver.overflow_lines == 0) bench_log::fail("no frame dropped for want of a slot at limit 71");
@@ -766,6 +896,7 @@ module argyle_ser_tb;
     longint nak_abs;
     longint base;
     int     resent;
+    int     checked;
     wait_link(1, 9000.0);
     wait_lines(2, 3000.0);
 
@@ -872,10 +1003,13 @@ module argyle_ser_tb;
     read_register(8'h03, 16'd40, 16'hFFFF);
     wait_reads(3000.0);
     resent = receiver.frames_duplicate;
+    checked = receiver.timer_resends_checked;
+    check_timer_resends(1'b1);
     sender.ack_enabled = 1'b0;
     wait_ns(2000.0);
     sender.ack_enabled = 1'b1;
-    if (receiver.frames_duplicate == resent)
+    check_timer_resends(1'b0);
+    if (receiver.frames_duplicate == resent || receiver.timer_resends_checked == checked)
       bench_log::fail("no resend by the replay timer at a timeout of 640 cycles");
     // Timeout of 16 cycles with ACKs flowing: timer resends meet ACKs in every phase
     write_register(8'h03, 16'd0);
@@ -1022,11 +1156,13 @@ module argyle_ser_tb;
     receiver.taps = taps;
 
     finished = 1'b0;
+    core_clock_hold = 1'b0;
     cycle = 0;
     cycle_time = 0.0;
     bc_edge = 0;
     core_reset_seen = 1'b0;
     core_reset_pending_release = 1'b1;
+    core_reset_time = 0.0;
     core_release_cycle = 1000000000;
     for (int i = 0; i < 4; i++) stream_history[i] = 256'h0;
     expect_window_errors = 0;
@@ -1063,6 +1199,7 @@ module argyle_ser_tb;
     if (test_name == "control_frames") begin
       video.lines_per_picture = 4;
       video.load = 0.8;
+      video.sr_interval = 7;
     end
     if (test_name == "workload") video.load = 0.6;
 
