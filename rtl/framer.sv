@@ -60,7 +60,7 @@ module framer
   // The start word enters the CRC with a zero count, because the count is known
   // only when the frame closes. Each count bit then flips the final CRC of the
   // 55-word message by a fixed pattern, added here.
-  localparam logic [5:0][31:0] COUNT_PATTERN = {
+  localparam logic [191:0] COUNT_PATTERN = {
     32'hB12D_98D5,
     32'hB52E_4F4A,
     32'h5A97_27A5,
@@ -74,7 +74,7 @@ module framer
     value = 32'd0;
     for (int k = 0; k < 6; k++) begin
       if (count[k]) begin
-        value = value ^ COUNT_PATTERN[k];
+        value = value ^ COUNT_PATTERN[32 * k +: 32];
       end
     end
     return value;

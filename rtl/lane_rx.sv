@@ -241,7 +241,7 @@ module lane_rx (
   logic [9:0]  aligned [4];
   logic        disparity_chain [5];
   logic        running_disparity;
-  decoded_t    symbol [4];
+  decoded_t [3:0] symbol;
   logic        word_error;
 
   always_ff @(posedge clock) begin
