@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
         DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all model sim synth floorplan place check-floorplan placed-db place-report \
-        cts route eco views signoff FORCE
+        scan check-scan cts grt route eco final gds views signoff FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -41,6 +41,15 @@ FLOORPLAN_FILES := flow/outline.tcl flow/macro_place.tcl \
                    flow/io_place.tcl flow/channel_blockages.tcl flow/pdn.tcl flow/checks.tcl \
                    flow/floorplan_checks.tcl
 PLACE_FILES     := $(SDC_FILES) flow/checks.tcl flow/place_checks.tcl
+SCAN_FILES      := constraints/func.sdc flow/config.mk flow/scan_stitch.tcl
+CTS_FILES       := $(SDC_FILES) flow/config.mk flow/backend.mk flow/cts_setup.tcl \
+                   flow/cts_repair.tcl flow/clock_report.tcl flow/shift_hold.tcl
+GRT_FILES       := flow/backend.mk flow/fastroute.tcl flow/grt_report.tcl flow/clock_report.tcl
+ROUTE_FILES     := flow/backend.mk
+ECO_FILES       := flow/backend.mk flow/eco.tcl flow/clock_report.tcl
+FINAL_FILES     := flow/backend.mk flow/final_report.tcl flow/clock_report.tcl \
+                   flow/layout_picture.tcl flow/layout_picture.py flow/route_picture.py
+VIEW_FILES      := $(SDC_FILES) flow/backend.mk flow/views.tcl
 
 copies = $(addprefix $(INPUTS)/,$(1))
 
@@ -140,9 +149,213 @@ place-report: $(FLOW_BUILD)/placed.odb $(INPUTS)/flow/place_report.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/placed_boxes.txt $(FLOW_BUILD)/placed.png
 
 # ----------------------------------------------------------------------
-# Later stages
+# Scan chains
 # ----------------------------------------------------------------------
 
-cts route eco views signoff:
-	@echo "make $@: not yet built"
-	@exit 1
+# The flow's clock tree step reads 3_place.odb, so the stitched database
+# is copied there before that step runs.
+scan: $(FLOW_BUILD)/scanned.odb
+
+$(FLOW_BUILD)/scan.done: $(FLOW_BUILD)/placed.odb $(call copies,$(SCAN_FILES))
+	$(ORFS) run RUN_SCRIPT=$(abspath $(INPUTS))/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan \
+	  ARGYLE_PLACED_ODB=$(abspath $(FLOW_BUILD))/placed.odb \
+	  ARGYLE_SCANNED_ODB=$(abspath $(RESULTS))/3_6_scan.odb \
+	  ARGYLE_SCAN_CHAINS=$(abspath $(FLOW_BUILD))/scan_chains.txt
+	cmp -s $(RESULTS)/3_6_scan.odb $(FLOW_BUILD)/scanned.odb \
+	  || cp $(RESULTS)/3_6_scan.odb $(FLOW_BUILD)/scanned.odb
+	touch $@
+
+$(FLOW_BUILD)/scanned.odb: $(FLOW_BUILD)/scan.done ;
+
+check-scan: $(FLOW_BUILD)/scanned.odb
+	PLACED_ODB=$(FLOW_BUILD)/scanned.odb FLOW_CONFIG=flow/config.mk \
+	  OUTLINE=$(FLOW_BUILD)/outline.mk SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree, repair after the tree, shift-mode hold
+# ----------------------------------------------------------------------
+
+# Stages from the clock tree on read backend.mk, which adds their
+# settings to config.mk. Each stage starts from the database that make
+# saved for the stage before, copied to the name that the flow reads.
+BACKEND := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(abspath $(INPUTS))/flow/backend.mk \
+           WORK_HOME=$(abspath $(FLOW_BUILD)) \
+           NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+cts: $(FLOW_BUILD)/cts.odb
+
+$(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/scanned.odb $(call copies,$(CTS_FILES))
+	$(BACKEND) clean_cts
+	cp $(FLOW_BUILD)/scanned.odb $(RESULTS)/3_place.odb
+	$(BACKEND) do-cts
+	$(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	cmp -s $(RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb \
+	  || cp $(RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
+	cp $(RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
+	touch $@
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.done ;
+
+# ----------------------------------------------------------------------
+# Global route, detailed route with antenna repair, fill
+# ----------------------------------------------------------------------
+
+grt: $(FLOW_BUILD)/grt.odb
+
+$(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/cts.odb $(call copies,$(GRT_FILES))
+	$(BACKEND) clean_route
+	cp $(FLOW_BUILD)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(FLOW_BUILD)/cts.sdc $(RESULTS)/4_cts.sdc
+	$(BACKEND) do-5_1_grt
+	cmp -s $(RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb \
+	  || cp $(RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb
+	cp $(RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grt.sdc
+	touch $@
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.done ;
+
+route: $(FLOW_BUILD)/routed.odb
+
+$(FLOW_BUILD)/route.done: $(FLOW_BUILD)/grt.odb $(call copies,$(ROUTE_FILES))
+	cp $(FLOW_BUILD)/grt.odb $(RESULTS)/5_1_grt.odb
+	cp $(FLOW_BUILD)/grt.sdc $(RESULTS)/5_1_grt.sdc
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cmp -s $(RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb \
+	  || cp $(RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
+	cp $(RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
+	touch $@
+
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.done ;
+
+# ----------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------
+
+# Repair with extracted parasitics; with nothing left to repair the
+# database passes through without an edit.
+eco: $(FLOW_BUILD)/eco.odb
+
+$(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/routed.odb $(call copies,$(ECO_FILES))
+	$(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ARGYLE_ROUTED_ODB=$(abspath $(FLOW_BUILD))/routed.odb \
+	  ARGYLE_ROUTED_SDC=$(abspath $(FLOW_BUILD))/routed.sdc \
+	  ARGYLE_ECO_ODB=$(abspath $(RESULTS))/5_4_eco.odb
+	cmp -s $(RESULTS)/5_4_eco.odb $(FLOW_BUILD)/eco.odb \
+	  || cp $(RESULTS)/5_4_eco.odb $(FLOW_BUILD)/eco.odb
+	touch $@
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.done ;
+
+# ----------------------------------------------------------------------
+# Final report, GDS and layout picture
+# ----------------------------------------------------------------------
+
+final: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.done: $(FLOW_BUILD)/eco.odb $(call copies,$(FINAL_FILES))
+	$(BACKEND) clean_finish
+	cp $(FLOW_BUILD)/eco.odb $(RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/routed.sdc $(RESULTS)/5_route.sdc
+	$(BACKEND) do-finish
+	$(BACKEND) do-gds
+	cmp -s $(RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb \
+	  || cp $(RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
+	cmp -s $(RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds \
+	  || cp $(RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	PICTURE_ODB=$(FLOW_BUILD)/final.odb PICTURE_BOXES=$(FLOW_BUILD)/final_boxes.txt \
+	  openroad -exit -no_init flow/layout_picture.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/final_boxes.txt $(FLOW_BUILD)/final.png
+	$(PYTHON_EXE) flow/route_picture.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_route.png
+	touch $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.done ;
+
+gds: $(FLOW_BUILD)/final.odb
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Each corner's Liberty and SPEF come from a session that loads only that
+# corner, so that no view takes another corner's delays.
+VIEWS := $(FLOW_BUILD)/views
+
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(FLOW_BUILD)/final.odb $(call copies,$(VIEW_FILES))
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner ARGYLE_VIEW_CORNER=$$corner ARGYLE_VIEWS=$(abspath $(VIEWS)) \
+	    ARGYLE_FINAL_ODB=$(abspath $(FLOW_BUILD))/final.odb || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/argyle_ser.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/argyle_ser.v
+	cp constraints/func.sdc $(VIEWS)/argyle_ser_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/argyle_ser_shift.sdc
+	touch $@
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Rebuilds every stage that a change of content has made stale, from a
+# clean checkout to GDS, then signs off the block.
+signoff: $(FLOW_BUILD)/final.odb
+	signoff run signoff/argyle_ser.toml --out $(BUILD)/signoff/argyle_ser
+
+# ----------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------
+
+# Targets that the signoff command does not measure. Each reads what the
+# flow has already built and fails when that is missing; none rebuilds a
+# stage. Reports go to build/reports. The defaults are the databases that
+# sign-off judges; earlier ones can be given, for example
+# make gray-bus-report GRAY_BUS_ODB=build/flow/placed.odb GRAY_BUS_SPEF= GRAY_BUS_TREE=0
+OWN_THREADS     := 3
+XSTATE_SOURCE   ?= rtl
+GRAY_BUS_ODB    ?= $(FLOW_BUILD)/final.odb
+GRAY_BUS_SPEF   ?= $(RESULTS)/6_final.spef
+GRAY_BUS_TREE   ?= 1
+CLOCK_TREE_ODB  ?= $(FLOW_BUILD)/cts.odb
+CLOCK_TREE_SPEF ?=
+CELL_MIX_ODB    ?= $(FLOW_BUILD)/final.odb
+SCAN_NETLIST    ?= $(RESULTS)/6_final.v
+SCAN_CHAINS     ?= $(FLOW_BUILD)/scan_chains.txt
+
+.PHONY: xstate gray-bus-report clock-tree-report nak-latency-report cell-mix-report \
+        scan-shift-sim own-checks
+
+# The RTL by default; XSTATE_SOURCE=netlist simulates build/flow/synth.v
+xstate:
+	NETLIST=$(FLOW_BUILD)/synth.v scripts/xstate_check.sh $(XSTATE_SOURCE)
+
+gray-bus-report:
+	ODB=$(GRAY_BUS_ODB) SPEF=$(GRAY_BUS_SPEF) CLOCK_TREE_BUILT=$(GRAY_BUS_TREE) \
+	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/gray_bus_report.tcl
+
+clock-tree-report:
+	ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) \
+	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/clock_tree_report.tcl
+
+nak-latency-report:
+	scripts/nak_latency_report.sh
+
+cell-mix-report:
+	ODB=$(CELL_MIX_ODB) openroad -exit -no_init -threads 1 scripts/cell_mix_report.tcl
+
+scan-shift-sim:
+	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# Runs every script, then fails if any failed
+own-checks:
+	@status=0; \
+	for target in xstate gray-bus-report clock-tree-report nak-latency-report \
+	              cell-mix-report scan-shift-sim; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -471,6 +471,34 @@ foreach flop $scan_flops {
 report scan_enable [expr {[llength $scan_flops] > 0 && ![llength $off_enable]}] \
   "[llength $scan_flops] scan flops, [llength $off_enable] with SE not on scan_en [lrange $off_enable 0 2]"
 
+# Scan pins and flops reached from a net through buffers and inverters,
+# as "pin" or "flop" entries, so that hold and repair buffers on a scan
+# path are passed over.
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list pin [$bterm getName]] }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return $found
+}
+
 if {$tied == [llength $scan_flops]} {
   report scan_chains 1 "not stitched yet: every SI on scan_tie_low"
 } else {
@@ -479,45 +507,71 @@ if {$tied == [llength $scan_flops]} {
   # on a synchronizer's first stage.
   set faults {}
   set on_chain 0
+  set lengths {}
+  set traced [dict create]
   for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set clocks {}
-    set last ""
-    set length 0
-    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    set order {}
+    set end_pin ""
+    while {[llength $order] <= [llength $scan_flops]} {
+      set loads [scan_loads $net]
+      set flops [lmap load $loads {expr {[lindex $load 0] eq "flop" ? [lindex $load 1] : [continue]}}]
+      set pins  [lmap load $loads {expr {[lindex $load 0] eq "pin" ? [lindex $load 1] : [continue]}}]
+      if {[llength $flops] > 1} {
+        lappend faults "chain $chain forks after [llength $order] flops"
+        break
       }
-      if {$next eq ""} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && [regexp {^BUF|^HB} [[[$iterm getInst] getMaster] getName]]} {
-            set buffer [$iterm getInst]
-          }
-        }
-        if {$buffer eq ""} break
-        set net [[$buffer findITerm Y] getNet]
-        continue
+      if {![llength $flops]} {
+        set end_pin [lindex $pins 0]
+        break
       }
+      set next [lindex $flops 0]
       dict set clocks [source_port [[$next findITerm CLK] getNet]] 1
-      set last $next
-      incr length
+      lappend order [$next getName]
       set net [[$next findITerm QN] getNet]
     }
-    incr on_chain $length
+    incr on_chain [llength $order]
+    lappend lengths [llength $order]
+    dict set traced $chain $order
+    if {$end_pin ne "scan_out\[$chain\]"} {
+      lappend faults "chain $chain ends at '$end_pin'"
+    }
     if {[dict size $clocks] != 1 || [dict exists $clocks ""]} {
       lappend faults "chain $chain clocks [dict keys $clocks]"
     }
-    if {$last ne "" && [string match *first_stage* [$last getName]]} {
-      lappend faults "chain $chain ends on [$last getName]"
+    if {[llength $order] && [string match *first_stage* [lindex $order end]]} {
+      lappend faults "chain $chain ends on [lindex $order end]"
     }
   }
   if {$on_chain != [llength $scan_flops]} {
     lappend faults "$on_chain of [llength $scan_flops] scan flops on chains"
   }
+
+  # The chain list that the scan stage wrote must match the trace.
+  if {[info exists ::env(SCAN_CHAINS)]} {
+    if {![file readable $::env(SCAN_CHAINS)]} { stop "cannot read SCAN_CHAINS = $::env(SCAN_CHAINS)" }
+    set listing [open $::env(SCAN_CHAINS)]
+    set listed 0
+    while {[gets $listing line] >= 0} {
+      if {![regexp {^chain (\d+) (\S+) (\d+) (.*)$} $line -> chain clock count names]} {
+        close $listing
+        stop "cannot read line '[string range $line 0 60]' of $::env(SCAN_CHAINS)"
+      }
+      incr listed
+      if {![dict exists $traced $chain] || [dict get $traced $chain] ne $names || [llength $names] != $count} {
+        lappend faults "chain $chain differs from the chain list"
+      }
+    }
+    close $listing
+    if {$listed != 16} { lappend faults "chain list holds $listed chains" }
+  }
+
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
   report scan_chains [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "16 chains, one clock each"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] \
+      : "16 chains, one clock each, $shortest to $longest flops, ends clear of synchronizer first stages"}]
 }
 
 # ----------------------------------------------------------------------

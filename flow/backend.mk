@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# backend.mk
+# Flow settings from the clock tree to GDS
+# ----------------------------------------------------------------------
+
+# The stages from the clock tree on read this file, which adds their
+# settings to config.mk. Synthesis and placement read config.mk alone, so
+# a change here reruns neither.
+include $(WORK_HOME)/inputs/flow/config.mk
+
+# ----------------------------------------------------------------------
+# Corners and margins
+# ----------------------------------------------------------------------
+
+# Repair sees both sign-off corners. The SRAM has a typical view only,
+# which stands in at both.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ps. Sign-off extracts afresh and times each corner alone; the margins
+# cover the difference seen between the flow's estimate and sign-off.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the flow's own repair after the
+# tree is replaced by cts_repair.tcl, which reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(INPUTS)/flow/cts_setup.tcl
+export POST_CTS_TCL           = $(INPUTS)/flow/cts_repair.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+export FASTROUTE_TCL          = $(INPUTS)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(INPUTS)/flow/grt_report.tcl
+
+# ----------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------
+
+# Filler only: decap cells placed after routing can break spacing to
+# the wires beside them.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Final report and GDS
+# ----------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL  = $(INPUTS)/flow/final_report.tcl
