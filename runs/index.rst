@@ -58,5 +58,16 @@ with taps, without the SRAMs.
      - 7,988
      - 50,302
 
-The records of these runs are in place_fir_taps.rst and, for the floorplan
+   * - routed-1, FIR_TAPS 9
+     - a33c1f1
+     - GDS, sign-off timing and layout
+     - +36.3 (sign-off, SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 at the router, 14,732 at sign-off's checker
+     - 9,061
+     - 62,330 (9,892 hold buffers)
+
+The records of these runs are in place_fir_taps.rst and first_routed_pass.rst and, for the floorplan
 check's failing input, check_floorplan_macro_in_channel.rst.

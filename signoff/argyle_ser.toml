@@ -73,3 +73,25 @@ output_ns = [0.0, 0.55]
 name      = "dac_code*"
 modes     = ["shift"]
 output_ns = [0.0, 0.35]
+
+# Scan ports carry no outside budget in functional mode, where the SDC
+# gives them zero delay, and 2 ns against the tester in shift mode.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
