@@ -179,11 +179,18 @@ check-scan: $(FLOW_BUILD)/scanned.odb
 # Stages from the clock tree on read backend.mk, which adds their
 # settings to config.mk. Each stage starts from the database that make
 # saved for the stage before, copied to the name that the flow reads.
+# The platform appends its decap cells to FILL_CELLS, so the filler list
+# (one pair for each Vt in use) is given on the command line too. Decap
+# cells placed after routing can break spacing to the wires beside them.
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R \
+              FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 BACKEND := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(abspath $(INPUTS))/flow/backend.mk \
            WORK_HOME=$(abspath $(FLOW_BUILD)) \
            NUM_CORES=$(NUM_CORES) \
-           DONT_USE_CELLS="$(DONT_USE_CELLS)"
+           DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+           FILL_CELLS="$(FILL_CELLS)"
 
 cts: $(FLOW_BUILD)/cts.odb
 

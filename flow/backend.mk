@@ -47,10 +47,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(INPUTS)/flow/grt_report.tcl
 # Detailed route and fill
 # ----------------------------------------------------------------------
 
-# Filler only: decap cells placed after routing can break spacing to
-# the wires beside them.
+# FILL_CELLS is given on make's command line (see the Makefile), because
+# the platform appends its decap cells to any list set here.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Final report and GDS

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   set name   [$inst getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
   } elseif {[string match TAPCELL* [$master getName]]} {
     set kind tap
   } elseif {[string match g_lane* $name]} {
