@@ -73,7 +73,8 @@ The findings are listed below with the test or run that covers each.
        their pins.
      - Sign-off port budgets and port skew in ``func`` at both corners, CI
        floorplan check of the stage positions
-     - Floorplan check passes. Port budgets and skew not yet run.
+     - Floorplan check passes. On the first routed run the sign-off's
+       slack and port-register window pass at SS and FF (port skew 48 ps).
    * - R4
      - M7 is vertical in ASAP7, so the planned east to west ``core_clk`` trunk
        on M7 cannot be routed.
@@ -81,7 +82,9 @@ The findings are listed below with the test or run that covers each.
      - Trunk on M6, branches on M5.
      - Sign-off clock skew and insertion of the routed run, CI floorplan check
        of routing layers
-     - Routing layers pass. Skew and insertion not yet run.
+     - Routing layers pass. On the first routed run core_clk skew is
+       81.6 ps by the sign-off and 165.6 ps with SRAM pins, against 80 ps,
+       listed as open. Insertion is 234.6 ps.
    * - R5
      - Four macros of 16.72 um and three pin channels of 8 um need 90.9 um,
        and the centre band was 80 um.
@@ -136,7 +139,8 @@ The findings are listed below with the test or run that covers each.
        against frame boundaries from the ports, and the exception has a
        written reason that cites the STA guide's multicycle-path procedure.
      - As R1, sign-off timing exceptions check
-     - Bench passes. Exception check not yet run.
+     - Bench passes. The sign-off's exception check passes on the
+       placed and routed databases.
    * - R11
      - 7,500 um2 of cells and 5,618 um2 of SRAM over a 200 x 133.3 um core is
        49.2%, not 52%.
