@@ -46,7 +46,7 @@ CTS_FILES       := $(SDC_FILES) flow/config.mk flow/backend.mk flow/cts_setup.tc
                    flow/cts_repair.tcl flow/clock_report.tcl flow/shift_hold.tcl
 GRT_FILES       := flow/backend.mk flow/fastroute.tcl flow/grt_report.tcl flow/clock_report.tcl
 ROUTE_FILES     := flow/backend.mk
-ECO_FILES       := flow/backend.mk flow/eco.tcl flow/clock_report.tcl
+ECO_FILES       := flow/backend.mk flow/extract.tcl flow/eco.tcl flow/clock_report.tcl
 FINAL_FILES     := flow/backend.mk flow/final_report.tcl flow/clock_report.tcl \
                    flow/layout_picture.tcl flow/layout_picture.py flow/route_picture.py
 VIEW_FILES      := $(SDC_FILES) flow/backend.mk flow/views.tcl
@@ -242,13 +242,18 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.done ;
 # ----------------------------------------------------------------------
 
 # Repair with extracted parasitics; with nothing left to repair the
-# database passes through without an edit.
+# database passes through without an edit. Extraction runs in a session
+# of its own, since it drops the router's patches from the database.
 eco: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/routed.odb $(call copies,$(ECO_FILES))
+	$(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  ARGYLE_EXTRACT_ODB=$(abspath $(FLOW_BUILD))/routed.odb \
+	  ARGYLE_EXTRACT_SPEF=$(abspath $(RESULTS))/5_4_routed.spef
 	$(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ARGYLE_ROUTED_ODB=$(abspath $(FLOW_BUILD))/routed.odb \
 	  ARGYLE_ROUTED_SDC=$(abspath $(FLOW_BUILD))/routed.sdc \
+	  ARGYLE_ROUTED_SPEF=$(abspath $(RESULTS))/5_4_routed.spef \
 	  ARGYLE_ECO_ODB=$(abspath $(RESULTS))/5_4_eco.odb
 	cmp -s $(RESULTS)/5_4_eco.odb $(FLOW_BUILD)/eco.odb \
 	  || cp $(RESULTS)/5_4_eco.odb $(FLOW_BUILD)/eco.odb
@@ -310,9 +315,13 @@ $(VIEWS)/views.done: $(FLOW_BUILD)/final.odb $(call copies,$(VIEW_FILES))
 # ----------------------------------------------------------------------
 
 # Rebuilds every stage that a change of content has made stale, from a
-# clean checkout to GDS, then signs off the block.
+# clean checkout to GDS, then signs off the block and runs the project's
+# own scripts. Both run to the end; either failing fails the target.
 signoff: $(FLOW_BUILD)/final.odb
-	signoff run signoff/argyle_ser.toml --out $(BUILD)/signoff/argyle_ser
+	@status=0; \
+	signoff run signoff/argyle_ser.toml --out $(BUILD)/signoff/argyle_ser || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Own sign-off scripts
@@ -328,8 +337,8 @@ XSTATE_SOURCE   ?= rtl
 GRAY_BUS_ODB    ?= $(FLOW_BUILD)/final.odb
 GRAY_BUS_SPEF   ?= $(RESULTS)/6_final.spef
 GRAY_BUS_TREE   ?= 1
-CLOCK_TREE_ODB  ?= $(FLOW_BUILD)/cts.odb
-CLOCK_TREE_SPEF ?=
+CLOCK_TREE_ODB  ?= $(FLOW_BUILD)/final.odb
+CLOCK_TREE_SPEF ?= $(RESULTS)/6_final.spef
 CELL_MIX_ODB    ?= $(FLOW_BUILD)/final.odb
 SCAN_NETLIST    ?= $(RESULTS)/6_final.v
 SCAN_CHAINS     ?= $(FLOW_BUILD)/scan_chains.txt

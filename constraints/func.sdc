@@ -99,15 +99,18 @@ set_output_delay {*}$core_clock -min 0   [get_ports stream_out*]
 # ----------------------------------------------------------------------
 
 # Chains 0 to 3 run on lane 0 to 3, chain 4 on bc_clk, chains 5 to 15 on
-# core_clk. The ports are used only in shift mode; here they carry no
-# outside budget and are constrained so that no endpoint stays open.
+# core_clk. The ports are used only in shift mode. Here they keep a
+# budget of 200 ps each way, a fifth of the core period, so that no
+# endpoint stays open and the tester side needs no timing of its own.
 set chain_clocks {lane0_clk lane1_clk lane2_clk lane3_clk bc_clk
                   core_clk core_clk core_clk core_clk core_clk core_clk
                   core_clk core_clk core_clk core_clk core_clk}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clock $chain_clocks {
   set chain_clock [at_mean_arrival $clock]
-  set_input_delay  {*}$chain_clock 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$chain_clock 0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}$chain_clock -max 200 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$chain_clock -min 0   [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_clock -max 200 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_clock -min 0   [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------

@@ -28,42 +28,63 @@ proc tree_root {net} {
   return ""
 }
 
-# Each SRAM clock pin joins the leaf net of the nearest flop that the same
-# clock reaches through buffers alone, so that it is clocked with the
-# registers around it.
-set leaves {}
-set root_of [dict create]
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of flops. Hung
+# on a leaf net, it made that leaf 90 ps later than the others in the
+# first routed run. Each SRAM therefore gets a leaf buffer of its own,
+# a twin of the ungated leaf buffer nearest its pin, on the same parent
+# net, so that it is clocked one level down like the registers.
+set leaf_buffers [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set name [$net getName]
-  if {![dict exists $root_of $name]} { dict set root_of $name [tree_root $net] }
-  lappend leaves [list [$inst getBBox] $net [dict get $root_of $name]]
+  if {[dict exists $leaf_buffers $name]} continue
+  set root [tree_root $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set leaf_buffers $name [list [$iterm getInst] $root] }
+  }
 }
 
+set index 0
 foreach entry $::sram_clocks {
   lassign $entry sram_name root_name
   set sram  [$block findInst $sram_name]
   set pin   [$sram findITerm clk]
   set box   [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best  ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf flop_box net root
+  dict for {name leaf} $leaf_buffers {
+    lassign $leaf buffer root
     if {$root ne $root_name} continue
-    set distance [expr {abs([$flop_box xMin] - [$box xMin]) + abs([$flop_box yMin] - [$box yMin])}]
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts_repair: no ungated leaf of $root_name near $sram_name"
+    error "cts_repair: no ungated leaf buffer of $root_name near $sram_name"
   }
-  $pin connect $best
-  puts [format "cts_repair: %s/clk on %s, %.1f um from its nearest flop" \
-    $sram_name [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net    [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$best getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_repair: %s/clk on %s from %s, %.1f um from the twin leaf buffer %s" \
+    $sram_name [$net getName] [$parent getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+  incr index
 }
+
+# The twins overlap their leaf buffers until the detailed placement below.
 
 # ----------------------------------------------------------------------
 # Constraints against the built tree
@@ -82,15 +103,16 @@ estimate_parasitics -placement
 
 # Sign-off wants every register on a port path within 30 ps of its
 # clock's mean arrival, and the skew target is 80 ps. Registers more than
-# 20 ps (on a port path) or 35 ps (any other) early get a buffer on their
-# leaf, about one buffer delay.
+# 20 ps (on a port path) or 30 ps (any other) early get a buffer on their
+# leaf, about one buffer delay. At 35 ps the first routed run read 81.6 ps
+# of skew.
 set clocks {core_clk lane0_clk lane1_clk lane2_clk lane3_clk bc_clk}
 set port_pins [port_register_pins]
 puts "cts_repair: [llength $port_pins] port register clock pins"
 set before [clock_summary $clocks $port_pins]
 
 set port_limit  20.0
-set other_limit 35.0
+set other_limit 30.0
 set delay_cell  BUFx2_ASAP7_75t_SL
 set is_port [dict create]
 foreach pin $port_pins { dict set is_port $pin 1 }

@@ -3,9 +3,9 @@
 # Timing repair on the routed database
 # ----------------------------------------------------------------------
 
-# Run through the flow's 'run' target. Parasitics are extracted from the
-# routed wires and read for each corner. With no setup or hold miss left,
-# the database is written back without an edit.
+# Run through the flow's 'run' target. Parasitics come from extract.tcl,
+# run before in a session of its own on the same database. With no setup
+# or hold miss left, the database is written back without an edit.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ARGYLE_FLOW_DIR)/clock_report.tcl
 source $::env(PLATFORM_TCL)
@@ -17,16 +17,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set spef  $::env(RESULTS_DIR)/5_4_eco.spef
 
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner [sta::scenes] { read_spef -corner $corner $spef }
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(ARGYLE_ROUTED_SPEF)
 }
-
-extract $spef
 timing_summary
 
 # ----------------------------------------------------------------------
@@ -87,11 +81,17 @@ if {$setup_miss || $hold_miss} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  write_db $::env(ARGYLE_ECO_ODB)
 
-  extract $spef
+  # Timing of the edited layout; the database is already written.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
   timing_summary
 } else {
   puts "eco: no edit"
+  write_db $::env(ARGYLE_ECO_ODB)
 }
-
-write_db $::env(ARGYLE_ECO_ODB)

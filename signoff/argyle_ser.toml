@@ -74,17 +74,17 @@ name      = "dac_code*"
 modes     = ["shift"]
 output_ns = [0.0, 0.35]
 
-# Scan ports carry no outside budget in functional mode, where the SDC
-# gives them zero delay, and 2 ns against the tester in shift mode.
+# Scan ports have 200 ps each way in functional mode, where they are
+# idle, and 2 ns against the tester in shift mode.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.2]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name      = "scan_in*"
@@ -95,3 +95,55 @@ input_ns  = [0.0, 2.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# The four lane clocks, bc_clk and core_clk come from separate sources
+# and keep no fixed phase, so no clocks are listed as related.
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "lane*_rst_n", "bc_rst_n"]
+modes  = ["func"]
+reason = "each reset port is asserted asynchronously and released through a two-stage synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_lane_fifo.read_side_reset_reg", "g_lane[*].u_lane_fifo.u_read_reset.peer_side_reset_reg",
+          "u_bc_fifo.read_side_reset_reg", "u_bc_fifo.u_read_reset.peer_side_reset_reg"]
+reason = "reset handshake flags between the two sides of an elastic buffer"
+
+[[crossing]]
+scheme = "synchroniser"
+from     = ["g_lane[*].u_lane_fifo.u_write_pointer_sync.data_in[*]_reg", "u_bc_fifo.u_write_pointer_sync.data_in[*]_reg"]
+gated_by = ["g_lane[*].u_lane_fifo.read_side_reset_reg", "u_bc_fifo.read_side_reset_reg"]
+reason   = "Gray-coded write pointers, one bit changing a write; the read side's retimed reset clears the second stage"
+
+# Synthesis merges the top bit of the binary read count with the equal
+# top bit of its Gray code, so the binary register launches that bit.
+[[crossing]]
+scheme = "synchroniser"
+from     = ["g_lane[*].u_lane_fifo.read_binary[*]_reg", "g_lane[*].u_lane_fifo.read_gray[*]_reg",
+            "u_bc_fifo.read_binary[*]_reg", "u_bc_fifo.read_gray[*]_reg"]
+gated_by = ["g_lane[*].u_lane_fifo.u_read_reset.peer_side_reset_reg", "g_lane[*].u_lane_fifo.u_write_reset.peer_reset_reg",
+            "u_bc_fifo.u_read_reset.peer_side_reset_reg", "u_bc_fifo.u_write_reset.peer_reset_reg"]
+reason   = "Gray-coded read pointers, one bit changing a read; the write side's retimed resets clear the second stage"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_lane_fifo.g_row[*].row_data[*]_reg", "u_bc_fifo.g_row[*].row_data[*]_reg"]
+reason = "buffer rows are read only behind the synchronized write pointer, which shows them written at least two read clocks earlier"
+
+# ----------------------------------------------------------------------
+# Registers that synthesis removes
+# ----------------------------------------------------------------------
+
+# The low columns of the FIR's carry-save trees hold constant zeros, and
+# synthesis removes those pipeline bits. Having no reset, they differ from
+# the RTL only in the first cycles after power-up, while the reset still
+# holds the DAC register.
+[[retimed]]
+registers = ["u_tx_fir.gen_position[*].u_second_tree.gen_level[0].rows[*]"]
+reason    = "constant-zero bits of the FIR adder pipeline are removed by synthesis"
