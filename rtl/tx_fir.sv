@@ -33,8 +33,11 @@ module tx_fir
   localparam int FIRST_LEVELS = 3;
 
   // The FFE bounds keep |out| below 1000, so out + 128 fits in 12 bits
-  // and the carry-save sums can wrap at that width.
+  // and the carry-save sums can wrap at that width. Every tap product is
+  // even, so bit 0 of a sum is bit 0 of the offset, and the trees add the
+  // upper 11 bits only.
   localparam int SUM_WIDTH    = 12;
+  localparam int TREE_WIDTH   = SUM_WIDTH - 1;
 
   localparam logic [SUM_WIDTH-1:0] CENTRE = SUM_WIDTH'(128);
 
@@ -91,6 +94,16 @@ module tx_fir
         active_taps_triple <= shadow_triple;
         active_taps_offset <= shadow_offset;
       end
+    end
+
+    // Offset bit 0 alongside stages 2 and 3
+    logic offset_low_stage2;
+    logic offset_low_stage3;
+
+    (* keep *)
+    always_ff @(posedge clock) begin
+      offset_low_stage2 <= active_taps_offset[0];
+      offset_low_stage3 <= offset_low_stage2;
     end
   end
 
@@ -173,30 +186,30 @@ module tx_fir
          | ({TRIPLE_WIDTH{select[2]}} & triple);
   endfunction
 
-  logic [POSITIONS-1:0][STAGE_ROWS-1:0][SUM_WIDTH-1:0] partial_rows;
-  logic [POSITIONS-1:0][1:0][SUM_WIDTH-1:0]            sum_rows;
+  logic [POSITIONS-1:0][STAGE_ROWS-1:0][TREE_WIDTH-1:0] partial_rows;
+  logic [POSITIONS-1:0][1:0][TREE_WIDTH-1:0]            sum_rows;
 
   for (genvar k = 0; k < POSITIONS; k++) begin : gen_position
     localparam int COPY = k / COPY_SPAN;
 
-    logic [ROWS-1:0][SUM_WIDTH-1:0]       addends;
-    logic [STAGE_ROWS-1:0][SUM_WIDTH-1:0] first_rows;
-    logic [1:0][SUM_WIDTH-1:0]            second_rows;
-    logic [SUM_WIDTH-1:0]                 total;
+    logic [ROWS-1:0][TREE_WIDTH-1:0]       addends;
+    logic [STAGE_ROWS-1:0][TREE_WIDTH-1:0] first_rows;
+    logic [1:0][TREE_WIDTH-1:0]            second_rows;
+    logic [SUM_WIDTH-1:0]                  total;
 
     // Tap j weights symbol n + 1 - j
     for (genvar j = 0; j < FIR_TAPS; j++) begin : gen_tap
-      assign addends[j] = {tap_product(gen_window[COPY].select[k % COPY_SPAN + FIR_TAPS - 1 - j],
-                                       gen_copy[COPY].active_taps[j],
-                                       gen_copy[COPY].active_taps_triple[j]), 1'b0};
+      assign addends[j] = tap_product(gen_window[COPY].select[k % COPY_SPAN + FIR_TAPS - 1 - j],
+                                      gen_copy[COPY].active_taps[j],
+                                      gen_copy[COPY].active_taps_triple[j]);
     end
 
-    assign addends[FIR_TAPS] = gen_copy[COPY].active_taps_offset;
+    assign addends[FIR_TAPS] = gen_copy[COPY].active_taps_offset[SUM_WIDTH-1:1];
 
     carry_save_tree #(
       .INPUTS  (ROWS),
       .OUTPUTS (STAGE_ROWS),
-      .WIDTH   (SUM_WIDTH)
+      .WIDTH   (TREE_WIDTH)
     ) u_first_tree (
       .rows_in  (addends),
       .rows_out (first_rows)
@@ -213,7 +226,7 @@ module tx_fir
     carry_save_tree #(
       .INPUTS  (STAGE_ROWS),
       .OUTPUTS (2),
-      .WIDTH   (SUM_WIDTH)
+      .WIDTH   (TREE_WIDTH)
     ) u_second_tree (
       .rows_in  (partial_rows[k]),
       .rows_out (second_rows)
@@ -227,7 +240,7 @@ module tx_fir
     // DAC register: final add and clamp to 0..255
     // ----------------------------------------------------------------------
 
-    assign total = sum_rows[k][0] + sum_rows[k][1];
+    assign total = {sum_rows[k][0] + sum_rows[k][1], gen_copy[COPY].offset_low_stage3};
 
     always_ff @(posedge clock) begin
       if (reset || idle_hold != 2'd0) begin

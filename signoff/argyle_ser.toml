@@ -135,15 +135,3 @@ reason   = "Gray-coded read pointers, one bit changing a read; the write side's 
 scheme = "qualified"
 from   = ["g_lane[*].u_lane_fifo.g_row[*].row_data[*]_reg", "u_bc_fifo.g_row[*].row_data[*]_reg"]
 reason = "buffer rows are read only behind the synchronized write pointer, which shows them written at least two read clocks earlier"
-
-# ----------------------------------------------------------------------
-# Registers that synthesis removes
-# ----------------------------------------------------------------------
-
-# The low columns of the FIR's carry-save trees hold constant zeros, and
-# synthesis removes those pipeline bits. Having no reset, they differ from
-# the RTL only in the first cycles after power-up, while the reset still
-# holds the DAC register.
-[[retimed]]
-registers = ["u_tx_fir.gen_position[*].u_second_tree.gen_level[0].rows[*]"]
-reason    = "constant-zero bits of the FIR adder pipeline are removed by synthesis"
