@@ -68,6 +68,18 @@ with taps, without the SRAMs.
      - 0 at the router, 14,732 at sign-off's checker
      - 9,061
      - 62,330 (9,892 hold buffers)
+   * - routed-2, clean checkout
+     - 93bad5b
+     - GDS, full sign-off, own scripts
+     - +48.2 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 at the router and the deck
+     - 9,104
+     - 62,811 (10,234 hold buffers)
 
-The records of these runs are in place_fir_taps.rst and first_routed_pass.rst and, for the floorplan
-check's failing input, check_floorplan_macro_in_channel.rst.
+The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
+full_signoff_routed1.rst (the logic and deck groups on routed-1) and
+second_routed_pass.rst, and, for the floorplan check's failing input,
+check_floorplan_macro_in_channel.rst.
