@@ -73,8 +73,10 @@ The findings are listed below with the test or run that covers each.
        their pins.
      - Sign-off port budgets and port skew in ``func`` at both corners, CI
        floorplan check of the stage positions
-     - Floorplan check passes. On the first routed run the sign-off's
-       slack and port-register window pass at SS and FF (port skew 48 ps).
+     - Floorplan check passes. Slack passes in both modes at every
+       corner in routed-1 and routed-2. The port-register window passed
+       in routed-1 (48.0 ps) and missed by 1.5 ps in routed-2 (51.5 ps
+       against 50 at SS), which stays open.
    * - R4
      - M7 is vertical in ASAP7, so the planned east to west ``core_clk`` trunk
        on M7 cannot be routed.
@@ -82,9 +84,11 @@ The findings are listed below with the test or run that covers each.
      - Trunk on M6, branches on M5.
      - Sign-off clock skew and insertion of the routed run, CI floorplan check
        of routing layers
-     - Routing layers pass. On the first routed run core_clk skew is
-       81.6 ps by the sign-off and 165.6 ps with SRAM pins, against 80 ps,
-       listed as open. Insertion is 234.6 ps.
+     - Routing layers pass. In routed-2 core_clk skew is 79.7 ps by the
+       sign-off and 86.6 ps with the SRAM clock pins by the project's
+       script, against 80 ps, listed as open. Insertion is 297.3 ps at
+       the latest pin. The trunk and branches are routed on M6 and M5
+       by the router's clock layer setting; no trunk is drawn by script.
    * - R5
      - Four macros of 16.72 um and three pin channels of 8 um need 90.9 um,
        and the centre band was 80 um.
@@ -148,7 +152,8 @@ The findings are listed below with the test or run that covers each.
      - The floorplan script computes the outline from the synthesized area at
        52% and 3:2, 194.5 x 129.7 um at the estimate.
      - CI floorplan check of utilization and aspect, outline at RTL freeze
-     - pass, 51.74%
+     - pass. The frozen netlist gives a die of 202.122 x 134.730 um at
+       51.6% placed utilization (routed-2).
    * - R12
      - With 72 frames unacknowledged the framer has no slot for the next
        frame, and the plan allowed a window of 72.

@@ -78,6 +78,16 @@ with taps, without the SRAMs.
      - 0 at the router and the deck
      - 9,104
      - 62,811 (10,234 hold buffers)
+   * - eco-1, on routed-2 (withdrawn)
+     - 33c8a9e
+     - ECO stage, flow timing only
+     - +53.0 (flow, SS)
+     - 0
+     - -36.3 (flow, FF)
+     - not run
+     - 0 at the router
+     - not read
+     - 62,870 (59 new cells)
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and

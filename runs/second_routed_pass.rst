@@ -82,3 +82,58 @@ SRAM whose nearest leaf buffer stood 44 um from its pin (297.3 ps against
 final database, where the clock trees and 10,234 hold buffers add four
 points to the outline's 52%. It is now run on the placed database, where
 that figure is defined.
+
+4. ECO attempt (eco-1)
+----------------------
+
+A scripted ECO stage on the routed database of routed-2 was written for
+the two sign-off misses (commit 33c8a9e). It measured each port register
+against the mean of the port registers, as the sign-off does, and moved
+the late ones (more than 30 ps by the flow's figure, which read 6 to 10 ps
+below the sign-off's on routed-1) to a twin of their leaf buffer one level
+up the tree. It ran repair_design for the slow net and repaired new hold
+misses with no margin. Its log::
+
+   eco: 9 leaf nets with port registers over 30.0 ps late
+   eco: setup miss 0, hold miss 0, slew miss 1, clock edit 1
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 49 hold buffers.
+   eco: 59 new or resized cells, 1356 cells beside them, 1964 nets rerouted
+   [ERROR DRT-1231] Pin g_lane\[3\].u_lane_fifo.g_row\[4\].row_data\[38\]_reg/SE does not have access point
+
+The router stopped on the SE pin of a lane flop that no edit had touched,
+in every trial on the routed-2 database. The stage read the pin's name back from its log,
+removed the wires of every cell within 3 um of it, and routed again, which
+then converged to no violation. The flow's timing on the extracted result
+is compared with routed-2 in the table below.
+
+==========================  ==============  ==============
+Figure (flow, extracted)    routed-2        eco-1
+==========================  ==============  ==============
+core_clk setup, SS          +48.2 ps        +53.0 ps
+core_clk hold, SS           +4.5 ps         -2.7 ps
+core_clk hold, FF           +3.0 ps         -36.3 ps
+core_clk hold TNS, FF       0               -1,282.4 ps
+Router violations           0               0
+==========================  ==============  ==============
+
+The hold repair of the ECO ran before extraction, with no parasitics on
+the new and rerouted clock nets and no margin, so it saw 18 endpoints,
+while the extracted layout shows -1,282 ps in total. eco-1 was withdrawn and the
+stage returned to the pass-through that built routed-2 (commit cc43793).
+The sign-off was not run on eco-1. A next attempt needs a second hold
+round on extracted parasitics, or a port register balance to the port
+registers' own mean in the tree stage, where hold repair follows anyway.
+
+5. Open
+-------
+
+The misses below stay open and are listed in signoff/pending.
+
+* core_clk port register window, 51.5 ps at SS against 50 ps.
+* Slew of one placement repair buffer's 112 loads, 395.7 ps against 320.
+* core_clk skew with the SRAM clock pins, 86.6 ps against 80 ps.
+
+The hand-off views written by ``make views`` have not been checked. The
+10,234 hold buffers come from the tree stage's 15 ps hold margin and scan
+paths between flops on different leaves, and have not been reduced.
