@@ -125,7 +125,23 @@ The sign-off was not run on eco-1. A next attempt needs a second hold
 round on extracted parasitics, or a port register balance to the port
 registers' own mean in the tree stage, where hold repair follows anyway.
 
-5. Open
+5. Sign-off of record
+---------------------
+
+With eco-1 withdrawn, the same clone (at commit b549a6b, whose flow files
+equal those of routed-2) rebuilt the ECO stage as a pass-through and the
+final stage, and ran ``signoff run signoff/argyle_ser.toml --record`` and
+``make own-checks``. The figures equal those of routed-2, and with the
+open items listed the verdict is::
+
+   SIGNOFF OPEN argyle_ser (not signed off): 25 passed; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv was written by that run (``--record``), and later runs'
+record check compares with it. The own scripts gave the same results as
+above, and the cell mix passed on the placed database (SLVT 5.74%,
+utilization 51.63%, aspect 1.5002).
+
+6. Open
 -------
 
 The misses below stay open and are listed in signoff/pending.
