@@ -51,6 +51,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_o
 # ----------------------------------------------------------------------
 
 export FASTROUTE_TCL          = $(INPUTS)/flow/fastroute.tcl
+
+# Percent. Repair on global-route parasitics aims below Liberty's 320 ps,
+# since routing added up to 18% to the slew of all but 5 of the 359 nets
+# read at over 150 ps there (fin1). Its worst net read 307.5 ps at global
+# route and 338.1 ps at sign-off.
+export SLEW_MARGIN            = 15
 export POST_GLOBAL_ROUTE_TCL  = $(INPUTS)/flow/grt_report.tcl
 
 # ----------------------------------------------------------------------

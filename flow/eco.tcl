@@ -69,13 +69,12 @@ if {!$::env(ARGYLE_ECO_EDIT)} {
 # Detailed route with pin access retries
 # ----------------------------------------------------------------------
 
-# On a routed block the router can stop with DRT-1231 on a pin whose
-# access points old wires block, on a net that the edit did not touch.
-# The error names the pin only in the log, so the log is read back; the
-# wires of every cell within 3 um of that pin go, and the router runs again.
+# On a routed block the router can stop with DRT-1231 on a pin that it
+# cannot reach through the old wires. The error names the pin only in the
+# log, so the log is read back, the wires of that cell's nets go, and the
+# router runs again.
 proc route_with_access_retries {block drc_report} {
   set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  set dbu [$block getDbUnitsPerMicron]
   set seen {}
   # The same settings as the flow's routing stage. Without the iteration
   # limit the router stops after a few passes: run fin1's first round did
@@ -99,22 +98,15 @@ proc route_with_access_retries {block drc_report} {
     lappend seen $pin
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-    set box    [$inst getBBox]
-    set margin [expr {3 * $dbu}]
-    set nets   [dict create]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-      if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
-      }
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
     }
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "eco: $pin had no access point; [dict size $nets] nets around it rerouted, attempt $attempt"
+    puts "eco: $pin had no access point; its [dict size $nets] nets rerouted, attempt $attempt"
   }
   error "eco: detailed route failed four times on pin access"
 }
@@ -162,9 +154,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new or resized cell go, and so do those of the
-# cells within 1.5 um, whose pins the router could otherwise not reach
-# through the old wires (DRT-1231).
+# Only the nets on new or resized cells lose their wires. Rerouting the
+# nets of the cells beside them too (run e2, 207 nets) slowed the router
+# and did not keep it from the DRT-1231 stop above.
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -172,32 +164,10 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
   }
 }
-set dbu    [$block getDbUnitsPerMicron]
-set margin [expr {round(1.5 * $dbu)}]
-set boxes  [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach window $boxes {
-    lassign $window x_low y_low x_high y_high
-    if {[$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
-    }
-    incr neighbours
-    break
-  }
-}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: round $round, [llength $changed] new or resized cells, $neighbours cells beside them, [dict size $nets] nets rerouted"
+puts "eco: round $round, [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
