@@ -66,52 +66,6 @@ if {!$::env(ARGYLE_ECO_EDIT)} {
 }
 
 # ----------------------------------------------------------------------
-# Detailed route with pin access retries
-# ----------------------------------------------------------------------
-
-# On a routed block the router can stop with DRT-1231 on a pin that it
-# cannot reach through the old wires. The error names the pin only in the
-# log, so the log is read back, the wires of that cell's nets go, and the
-# router runs again.
-proc route_with_access_retries {block drc_report} {
-  set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  set seen {}
-  # The same settings as the flow's routing stage. Without the iteration
-  # limit the router stops after a few passes: run fin1's first round did
-  # with 1,193 violations left.
-  set arguments [list -output_drc $drc_report -verbose 1]
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} return
-    after 2000
-    set file [open $log_path]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} { error "eco: $message, and no pin named in $log_path" }
-    set pin [lindex $pins end]
-    if {$pin in $seen} { error "eco: $pin still has no access point" }
-    lappend seen $pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-    set nets [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: $pin had no access point; its [dict size $nets] nets rerouted, attempt $attempt"
-  }
-  error "eco: detailed route failed four times on pin access"
-}
-
-# ----------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------
 
@@ -154,24 +108,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Only the nets on new or resized cells lose their wires. Rerouting the
-# nets of the cells beside them too (run e2, 207 nets) slowed the router
-# and did not keep it from the DRT-1231 stop above.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: round $round, [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
-
 global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+# Every wire goes, and the router starts again from the global route's
+# guides with the routing stage's settings. Incremental routing on the
+# read-back database did not finish on fin1 (runs e1 to e4). The router
+# found the clock roots' routed wires in breach of their double-spacing
+# rules and ripped them up (576 spacing and 291 short markers, none on an
+# edited net), and with those rules taken off it still stopped with
+# DRT-1231 on one scan enable pin that no edit had touched, each time.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr routed
+}
+puts "eco: round $round, [llength $changed] new or resized cells, wires of $routed nets removed for a full route"
+
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
-route_with_access_retries $block $drc_report
+set arguments [list -output_drc $drc_report -verbose 1]
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$arguments
+
 set file [open $drc_report]
 set violations [regexp -all {violation type} [read $file]]
 close $file
