@@ -84,11 +84,14 @@ if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 }
 
-# New buffers sit on estimated wires until the next round extracts them,
-# so the hold repair here works on the misses that it can see, and the
-# next round judges the result.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+# An edited round routes every net again, which moves each hold slack by
+# a few ps (within 7 ps for a full route on this kit, as the sign-off's
+# notes on closing report). Hold is therefore repaired to 8 ps whenever a
+# round edits, so that endpoints just above the miss margin do not fall
+# below it once rerouted. The next round extracts and judges the result.
+set hold_repair_margin 8.0
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_repair_margin} {
+  repair_timing -hold -hold_margin $hold_repair_margin -verbose
 }
 
 # Only new and resized cells move.
