@@ -31,8 +31,10 @@ in the control draw) passed, and every bench run also passed at seeds 2 to
 which both pass, as section 17 of the Argyle-SER link layer specification
 describes. The floorplan check passes on the placed database and fails on an
 SRAM moved into a pin channel (``runs/check_floorplan_macro_in_channel.rst``).
-The layout results are those of run fin1, a clean-checkout build of commit
-398872b to GDS with the full sign-off (``runs/closure_run.rst``).
+The layout results are those of run fin2, a clean-clone build of commit
+20ed9d1 to GDS whose ECO stage ran at commit 743a54b, with the full sign-off,
+which passed with the release bars (``runs/closure_run.rst``). Run fin1
+(commit 398872b) is named only for comparison.
 
 The findings are listed below with the test or run that covers each.
 
@@ -75,9 +77,9 @@ The findings are listed below with the test or run that covers each.
      - Sign-off port budgets and port skew in ``func`` at both corners, CI
        floorplan check of the stage positions
      - Floorplan check passes. Port budgets pass in both modes at every
-       corner in fin1, and the port-register window is 14.5 ps at SS
-       against 50 ps (51.5 ps in routed-2). Setup passes in fin1; hold
-       misses on 2 endpoints by up to 7.6 ps at FF, listed as open.
+       corner in fin2, and the port-register window is 13.4 ps at SS
+       against 50 ps (51.5 ps in routed-2). Setup passes in fin2 at
+       +71.4 ps, and hold at +4.6 ps at FF, where fin1 missed by 7.6 ps.
    * - R4
      - M7 is vertical in ASAP7, so the planned east to west ``core_clk`` trunk
        on M7 cannot be routed.
@@ -85,10 +87,10 @@ The findings are listed below with the test or run that covers each.
      - Trunk on M6, branches on M5.
      - Sign-off clock skew and insertion of the routed run, CI floorplan check
        of routing layers
-     - Routing layers pass. In fin1 core_clk skew is 35.4 ps by the
-       sign-off and 37.8 ps with the SRAM clock pins by the project's
-       script, against 80 ps, and insertion is 258.3 ps at the latest
-       pin. The trunk's buffers are placed on the row gap's centre line
+     - Routing layers pass. In fin2 core_clk skew is 34.6 ps by the
+       sign-off and the worst skew is 36.8 ps by the project's script,
+       against 80 ps, and insertion is 258.9 ps at the latest pin. The
+       trunk's buffers are placed on the row gap's centre line
        by the tree script and its nets have double spacing; the router
        lays them on M6 and the branches on M5 by its clock layer setting.
    * - R5
@@ -155,8 +157,8 @@ The findings are listed below with the test or run that covers each.
        52% and 3:2, 194.5 x 129.7 um at the estimate.
      - CI floorplan check of utilization and aspect, outline at RTL freeze
      - pass. The frozen netlist gives a die of 202.122 x 134.730 um,
-       committed as a floorplan setting, at 51.7% placed utilization
-       (fin1).
+       committed as a floorplan setting, at 51.70% placed utilization
+       and an aspect of 1.5002 (fin2).
    * - R12
      - With 72 frames unacknowledged the framer has no slot for the next
        frame, and the plan allowed a window of 72.
@@ -180,7 +182,7 @@ The RTL has since been counted at 15 core cycles plus the synchronizer phase
 after the 3 ``bc_clk`` cycles, at most 53.4 ns and 54.4 ns with a lost
 synchronizer cycle. The acknowledgment latency report, over the workload
 run's sweep at eight seeds, measured at most 53.4 ns at a frame boundary on
-the RTL and on the final netlist of fin1, against 58.4 ns
+the RTL and on the final netlist of fin2, against 58.4 ns
 (runs/acceptance_reports.rst).
 
 

@@ -19,13 +19,15 @@ The block
 signal ports and one supply pair. Signal routing uses M1 to M7, so M8 and M9
 are free over the whole block for the chip's grid and routes.
 
-The figures in these notes are those of run fin1 (commit 398872b, a
-clean-checkout build to GDS with full sign-off), which ended SIGNOFF FAIL.
-The ECO stage of fin1 stopped in detailed routing, so its routed database
-was taken to the final stage unchanged, and every figure here is of that
-database. Section 9 lists what is open. The ports and their behaviour are
-specified in the Argyle-SER interface specification, and the design behind
-them in the Argyle-SER link layer specification.
+The figures in these notes are those of run fin2, a clean-clone build of
+commit 20ed9d1 to GDS whose full sign-off passed with the release bars. The
+clone was brought to commit 743a54b while its routing stage ran, before the
+ECO stage read its inputs. The commits between change only the ECO script,
+so every stage of fin2 is that of 743a54b. Where fin2 gave no figure of its
+own, the figure of run fin1 (commit 398872b) is kept and named as fin1's.
+Section 9 gives the sign-off and what is open. The ports and their behaviour
+are specified in the Argyle-SER interface specification, and the design
+behind them in the Argyle-SER link layer specification.
 
 
 Pin map
@@ -36,7 +38,7 @@ the north and south edges on M5 (0.024 x 0.240 um). They are placed by the
 floorplan scripts from the data flow, as section 13.4 of the Argyle-SER link
 layer specification describes. The table below gives the order of each edge
 from its south or west end and the span of each group in the abstract of
-fin1.
+fin1. The spans were not read again from fin2.
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +125,12 @@ hold uncertainty 10 ps.
 Each clock has its own tree, so the block's registers see their clock later
 than its pin. The timing model (``make views``) is written with the trees
 propagated, so every arc of it carries the insertion delay of its clock up to
-the register at the port. The views of fin1 were written from its final
+the register at the port. The views of fin2 were written from its final
 database. The table below gives the sign-off's mean clock arrival at the port
 registers of each clock, which the port budgets of section 5 count from, and
 the latest sink of each tree from the project's clock-tree script, both from
-fin1.
+fin1. Fin2 reported these figures for ``core_clk`` only, and they follow the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -183,10 +186,13 @@ fin1.
      - 100.0
      - 324
 
-The latest ``core_clk`` sink is a register, where in routed-2 it was an SRAM
-clock pin. Every insertion delay is within the specification's 350 ps. The
-project's clock-tree script finds a ``core_clk`` skew of 37.8 ps at SS and
-27.7 ps at FF, counting the SRAM clock pins.
+In fin2 the mean arrival at the ``core_clk`` port registers is 236.6 ps at
+SS and 151.2 ps at FF, and the latest sink of any tree is at 258.9 ps. The
+project's clock-tree script finds a worst skew of 36.8 ps in fin2, against
+80 ps. In fin1 the latest ``core_clk`` sink was a register, where in routed-2
+it was an SRAM clock pin, and the script found a ``core_clk`` skew of 37.8 ps
+at SS and 27.7 ps at FF, counting the SRAM clock pins. Every insertion delay
+of both runs is within the specification's 350 ps.
 
 
 Resets
@@ -272,9 +278,9 @@ The figures left in the block are the period less the uncertainty and the
 external budget, as section 14.2 of the Argyle-SER link layer specification
 derives them. In ``func`` the scan ports are idle and keep 200 ps each way.
 ``scan_en`` and ``test_mode`` are static in each mode and have no budget. In
-fin1 every port met its budget in both modes at SS, TT and FF except the hold
-check from ``scan_in[0]`` to the first flop of chain 0, which misses by
-2.4 ps at TT and 7.6 ps at FF (section 9).
+fin2 every port met its budget in both modes at SS, TT and FF. The hold check
+from ``scan_in[0]`` to the first flop of chain 0, which missed by 2.4 ps at
+TT and 7.6 ps at FF in fin1, is closed (section 9).
 
 
 Scan
@@ -283,7 +289,8 @@ Scan
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Each
 chain holds the flops of one clock domain only, so it needs no lockup latch,
 and is shifted by that domain's clock pin. The chains of fin1, as
-restitched after the clock tree, are listed below.
+restitched after the clock tree, are listed below. Fin2 has the same 16
+chains and 10,227 flops, and its chain lengths were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +321,7 @@ location after placement, as ``flow/scan_stitch.tcl`` does and section 15 of
 the Argyle-SER link layer specification gives. Once the clock tree is built,
 ``flow/scan_reorder.tcl`` stitches each chain again in the order of the tree's
 leaves, with the same flops in every chain. The project's scan shift
-simulation passed every chain of fin1's final netlist in that order.
+simulation passed every chain of fin2's final netlist in that order.
 
 Every scan flop of the kit has an inverting output, so a bit reaches
 ``scan_out`` L clocks after it entered a chain of L flops, inverted when L is
@@ -327,7 +334,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as M7 straps
 over the full height of the core. The table below gives them as they are in
-the abstract of fin1.
+the abstract of fin1, which was not read again from fin2.
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +364,17 @@ stripes, which M5 straps over each macro hand to the M6 straps.
 
 The specification allows a static drop of 3% per rail. The block is one flat
 level, and the chip's grid and the block's grid share that limit, since their
-drops add. In fin1 the sign-off found 9.05 mV on VSS (5.9 mV on VDD) from
-the M7 pins to the cell rails, at 56.5 mW from the activity of the sustained
-workload at TT. That is 1.29% of the 0.70 V at which the sign-off analyses
-the grid, and 1.44% of the 0.63 V SS supply. The worst VSS point is at a
-``core_clk`` tree buffer near (74.1, 23.2) um, and the worst VDD point at an
-SRAM clock buffer. Of the 18.9 mV that 3% allows at 0.63 V, the chip's grid
-may therefore drop up to 9.8 mV on the way to the block's M7 pins. The power
-includes 37.1 mW for the SRAMs, from their typical-only view (section 8).
+drops add. In fin2 the sign-off found 9.0 mV from the M7 pins to the cell
+rails, at 56.5 mW from the activity of the sustained workload at TT. That is
+1.29% of the 0.70 V at which the sign-off analyses the grid, and 1.43% of the
+0.63 V SS supply. Of the 18.9 mV that 3% allows at 0.63 V, the chip's grid
+may therefore drop up to 9.9 mV on the way to the block's M7 pins. Fin1 gave
+9.05 mV on VSS and 5.9 mV on VDD at the same power.
+
+The split by rail and the worst points were not read from fin2. In fin1 the
+worst VSS point was at a ``core_clk`` tree buffer near (74.1, 23.2) um, and
+the worst VDD point at an SRAM clock buffer. The power of fin1 included
+37.1 mW for the SRAMs, from their typical-only view (section 8).
 
 
 SRAM model
@@ -383,42 +393,59 @@ behavioural, with no delays.
 What is open
 ============
 
-Fin1 ended SIGNOFF FAIL, with the slack and electrical groups failed::
+Fin2 is signed off. Its first sign-off, which wrote the record, ended
+SIGNOFF FAIL only because the two rows of the sign-off's pending list had
+nothing under them. The rows were removed at commit 0631666, the record was
+committed at 5bc3575, and the sign-off was run again on the same build at
+that commit with the release bars::
 
-   SIGNOFF FAIL argyle_ser (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS argyle_ser: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Setup in both modes at SS, TT and FF, hold at SS, DRC, LVS, routing, the grid
-and IR drop, equivalence, the gate-level simulation, the bench, coverage and
-mutants passed. The clock group passed as well, with the ``core_clk`` port
-registers within 14.5 ps of their mean arrival at SS (50 ps allowed) and a
-sign-off skew of 35.4 ps. Every one of the project's own scripts passed: the
-four-state simulation, the Gray-bus report (158.4 ps, spread 53.6 ps), the
-clock-tree report, the acknowledgment latency report (53.4 ns of 58.4 ns),
-the cell mix report (5.72% SLVT) and the scan shift simulation. The
-``core_clk`` skew counting the SRAM clock pins, open in routed-2, is now
-37.8 ps at SS. The items below remain open.
+The record check passed 21 of 21 figures. Every one of the project's own
+scripts passed: the four-state simulation, the Gray-bus report (158.1 ps,
+spread 53.5 ps), the clock-tree report (skew 36.8 ps, insertion 258.9 ps),
+the acknowledgment latency report (53.4 ns of 58.4 ns on the RTL and the
+netlist), the cell mix report (5.72% SLVT) and the scan shift simulation
+(16 chains, 10,227 flops). The clock group passed with the ``core_clk`` port
+registers within 13.4 ps of their mean arrival at SS (50 ps allowed) and a
+sign-off skew of 34.6 ps.
+
+The table below gives the two misses of fin1, both closed in fin2, and the
+setup slack of both runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 28 14 29 29
 
    * - Item
      - Limit
      - Fin1
-   * - Hold from ``scan_in[0]`` to the scan input of chain 0's first flop
-       (``g_lane[0].u_lane_rx.data_register[29]_reg``), both modes
+     - Fin2
+   * - Hold, both modes (in fin1 from ``scan_in[0]`` to the scan input of
+       ``g_lane[0].u_lane_rx.data_register[29]_reg``)
      - at least 0 ps
-     - -2.4 ps at TT (1 endpoint), -7.6 ps at FF (2 endpoints, 10.1 ps in
-       all); 0.15 ps at SS
+     - -2.4 ps at TT, -7.6 ps at FF (2 endpoints)
+     - +15.2 ps at TT, +4.6 ps at FF, +13.7 ps at SS
    * - Data slew
      - 320 ps
-     - 14 pins over at SS and FF and 11 at TT, worst 338.1 ps at SS and
-       342.9 ps at FF (``_57615_/B1``)
+     - 14 pins over, worst 338.1 ps at SS and 342.9 ps at FF
+     - no pin over, worst 288.3 ps at SS and 279.7 ps at FF
+   * - Setup, ``func`` at SS
+     - at least 0 ps
+     - +76.8 ps
+     - +71.4 ps
 
-The ECO stage of fin1 was to add hold buffers on the routed database. Its
-detailed routing ran without the routing stage's iteration limit and stopped
-with 1,193 violations, so the buffers are in no database and the final stage
-read the routed database. The ECO stage now routes with the routing stage's
-settings. Until these items close, the block is not signed off, and the timing
-model, the port budgets and the insertion delays above are those of fin1 and
-may change with the closure.
+Two changes of the flow closed them. The repair after global route now aims
+15% below the slew limit, and in fin2 it added 34 buffers in 18 nets. The
+first round of the ECO stage repaired hold to 8 ps on the routed database,
+with 27 hold buffers for 41 endpoints, and routed the whole block again from
+its guides with no violation in 52.6 minutes. Its second round found setup at
+71.4 ps, hold at 4.6 ps and no miss, so the database passed on unedited. The
+worst capacitance is 17.3 fF at SS and 18.3 fF at FF, against 23.0 fF. DRC
+found no error, LVS passed 7 of 7 checks and the router left no violation.
+
+The one item still open is the SRAM model of section 8. Every timing and
+power figure that passes through an SRAM rests on the typical view, and the
+block must be timed again when views of its own at each corner replace it.
+The timing model and the port budgets above are those of fin2, and the
+insertion delays of the table in section 3 are those of fin1.

@@ -1172,12 +1172,11 @@ In CI at commit 93fed76 it reported 52.5 ns at the 1.000 ns core period.
 The acknowledgment latency report (``make nak-latency-report``) times every
 NAK of that sweep at each stage register, over eight seeds, on the RTL and
 on the final netlist, and judges the worst sample that met a frame boundary,
-less any core cycles spent waiting for one. On the netlists of routed-2 and
-fin1 it gave
-53.4 ns, or 3 ``bc_clk`` cycles and 15.0 core cycles, on both, against
-58.4 ns (runs/acceptance_reports.rst). That is the stage count above with
-the synchronizer's best phase; the report does not simulate a synchronizer
-that resolves a cycle late.
+less any core cycles spent waiting for one. On the netlists of routed-2,
+fin1 and fin2 it gave 53.4 ns, or 3 ``bc_clk`` cycles and 15.0 core cycles,
+on each, against 58.4 ns (runs/acceptance_reports.rst). That is the stage
+count above with the synchronizer's best phase; the report does not simulate
+a synchronizer that resolves a cycle late.
 
 Floorplan
 =========
@@ -1338,8 +1337,10 @@ from its bumps down to those pins adds a drop of its own, so the block's
 figure is only part of the 3%.
 
 The analysis adds 1.8 mW to each SRAM's own power, and the logic power comes
-from the activity of the sustained workload run. On run fin1 the block drew
-56.5 mW. The figures are given below.
+from the activity of the sustained workload run. On run fin2 the block drew
+56.5 mW, as on run fin1. The figures are given below. Only the worst drop
+of fin2 was read, which the table gives under VSS, the worse rail in fin1,
+and the VDD figure in its row is that of fin1.
 
 .. list-table::
    :header-rows: 1
@@ -1357,13 +1358,18 @@ from the activity of the sustained workload run. On run fin1 the block drew
      - 56.5
      - 5.9 (0.84%)
      - 9.0 (1.29%)
+   * - Sign-off, run fin2 (TT, 0.7 V)
+     - 56.5
+     - 5.9 (0.84%), of fin1
+     - 9.0 (1.29%)
 
-Run fin1 uses 1.29% of the 3%, under half of the limit, and leaves 1.71%
+Run fin2 uses 1.29% of the 3%, under half of the limit, and leaves 1.71%
 (12.0 mV at 0.7 V) as the chip's share, for its grid above the block's M7
-pins. Its worst points are clock buffers that stand in the island's
+pins. The worst points of fin1 are clock buffers that stand in the island's
 channels and against its edges, where the M1 and M2 rails are short pieces
 between the macros (``clkbuf_5_3_0_core_clk_regs`` on VSS, the SRAM buffer
-``clkbuf_sram_6`` on VDD). In routed-2 no clock buffer stood there.
+``clkbuf_sram_6`` on VDD). In routed-2 no clock buffer stood there. The
+worst points of fin2 were not read.
 
 The flow's own final report reads about 112 mV on the same database. It
 computes power at the slow corner with propagated default activity, which

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. acceptance_reports.rst
-.. Gray-bus and acknowledgment latency reports on routed-2 and fin1
+.. Gray-bus and acknowledgment latency reports by run
 .. ----------------------------------------------------------------------
 
-=======================================
-Acceptance reports on routed-2 and fin1
-=======================================
+================================================
+Acceptance reports on routed-2, fin1 and fin2
+================================================
 
 1. Run
 ------
@@ -15,7 +15,8 @@ run routed-2 (commit 93bad5b): ``make gray-bus-report OWN_THREADS=2`` on its
 final database and SPEF, and ``make nak-latency-report`` on its final
 netlist. Both passed. The excerpts of sections 2 and 3 are from those runs.
 Section 5 gives the same reports of run fin1 (commit 398872b), written by
-``make signoff`` itself in the checkout of that run.
+``make signoff`` itself in the checkout of that run, and section 6 those of
+run fin2, the latest run, which is signed off.
 
 =============================================  ======================  ======================
 Figure                                         Before (routed-2)       After (routed-2)
@@ -159,7 +160,36 @@ NAK latency, margin to 58.4 ns                 5.0 ns                  5.0 ns
 =============================================  ======================  ======================
 
 The bad inputs of sections 2 and 3 were not run again on fin1.
-6. Not covered
+
+6. Run fin2
+-----------
+
+Run fin2 is a clean-clone build of commit 20ed9d1, whose ECO stage ran at
+commit 743a54b. Its ECO stage added 27 hold buffers and routed the whole
+block again, and the project's own scripts of ``make signoff`` ran on the
+final database, its SPEF and its netlist. Both reports passed. The
+Gray-bus report found a worst bus delay of 158.1 ps and a worst spread of
+53.5 ps, with 0 of 20 bus-corners over. The acknowledgment latency report
+found 53.4 ns at a frame boundary on the RTL and on the final netlist, or
+3 ``bc_clk`` cycles and 15.0 core cycles, against 58.4 ns. The rows of
+each bus and the stage times of fin2 were not read, and which bus is the
+worst is not known.
+
+The three runs are compared below.
+
+=============================================  ==========  ==========  ==========
+Figure                                         Routed-2    Fin1        Fin2
+=============================================  ==========  ==========  ==========
+Gray buses, worst delay                        163.2 ps    158.4 ps    158.1 ps
+Gray buses, worst spread                       58.2 ps     53.6 ps     53.5 ps
+Gray buses, bus-corners over                   0 of 20     0 of 20     0 of 20
+NAK latency, worst at a frame boundary         53.4 ns     53.4 ns     53.4 ns
+NAK latency, margin to 58.4 ns                 5.0 ns      5.0 ns      5.0 ns
+=============================================  ==========  ==========  ==========
+
+The bad inputs of sections 2 and 3 were not run again on fin2.
+
+7. Not covered
 --------------
 
 The netlist run is zero-delay, as the sign-off's gatesim group runs it, so it

@@ -3,9 +3,9 @@
 .. Hold buffers by stage, class and corner
 .. ----------------------------------------------------------------------
 
-=========================================
-Hold buffers of runs routed-2 and fin1
-=========================================
+=============================================
+Hold buffers of runs routed-2, fin1 and fin2
+=============================================
 
 1. Count
 --------
@@ -446,3 +446,35 @@ log only, and the routing violations that failed the ECO round were not
 examined. The
 buffers of the global-route repair were not timed by corner, and the
 flow's estimate was not compared with the sign-off as in section 5.
+
+11. Run fin2
+------------
+
+Run fin2 was built from a clean clone of commit 20ed9d1, and its ECO stage
+ran at commit 743a54b. Against fin1, the repair after global route aims 15%
+below the slew limit, and the first ECO round repairs hold to 8 ps and then
+routes the whole block again from its guides. In fin2 that round found 41
+endpoints under 8 ps and inserted 27 hold buffers, the route ended with no
+violation, and the second round found no miss, so its database was kept
+unedited. The global-route repair added 34 buffers in 18 nets for slew.
+
+The table compares fin2 with fin1. The fin2 figures are those of its
+sign-off report. Its buffers were not traced by class, stage or corner as
+in section 10.3, so the table gives only the totals.
+
+====================================  =====================  ==============
+Figure                                fin1                   fin2
+====================================  =====================  ==============
+Hold buffers, total                   2,112                  2,153
+Hold buffers, ECO stage               none kept              27
+Worst hold at FF, func (ps)           -7.6 (2 endpoints)     +4.6
+Worst hold at FF, shift (ps)          -7.6 (2 endpoints)     +4.6
+Worst hold at TT (ps)                 -2.4                   +15.2
+Utilization                           54.0%                  54.0%
+Power (mW)                            56.5                   56.5
+Placed cells                          54,537                 54,597
+====================================  =====================  ==============
+
+Without the 27 buffers of its ECO stage, fin2 holds 2,126 hold buffers,
+14 more than fin1. The logs of its earlier repairs were not read, so that
+difference is not split by stage.
