@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. check_views.rst
-.. Hand-off views of routed-2 and fin1 and their check
+.. Hand-off views of routed-2, fin1 and fin2 and their check
 .. ----------------------------------------------------------------------
 
-=====================================================
-Hand-off views of routed-2 and fin1 and their check
-=====================================================
+===========================================================
+Hand-off views of routed-2, fin1 and fin2 and their check
+===========================================================
 
 1. Runs
 -------
@@ -311,3 +311,23 @@ The typical corner has no views. The model's arcs were compared only under
 the functional SDC, and the shift mode has no model. The GDS was compared
 with the netlist by instance and master, not by layout against schematic,
 which is the sign-off's check.
+
+8. Views of fin2
+----------------
+
+Run fin2 is the signed-off build of release 1.0 (closure_run.rst). Its
+``make views check-views`` ran on the same clone after the release
+sign-off, with four threads, and took 14.9 minutes. Every check passed::
+
+   PASS  pin_sides_layers         854 pins on their specified edge, place and layer (east M4, north M5, south M5, west M4)
+   PASS  supply_pins              VDD, VSS with 19/19 shapes on M7
+   PASS  setup_slack              71.381 ps, sign-off 71.381 ps, difference -0.000 ps (at most 0.5)
+   PASS  hold_slack               4.606 ps, sign-off 4.606 ps, difference +0.000 ps (at most 0.5)
+   PASS  model_port_slacks        840 ports, worst setup difference +2.574 ps (scan_out[1], at most 5.0), hold +19.899 ps (scan_out[0], at most 25.0)
+   PASS  model_port_slacks        840 ports, worst setup difference +2.666 ps (scan_in[3], at most 5.0), hold +12.012 ps (scan_out[3], at most 25.0)
+   check_views: PASS, logs in build/reports/views
+
+The first model line is the slow corner's, the second the fast corner's.
+The mode SDCs of both modes and corners read back within 0.031 ps of the
+sign-off's slacks. The physical netlist has 470,679 instances, 416,074 of
+them fill, tap and decap cells, and the GDS places all of them.

@@ -148,11 +148,61 @@ with taps, without the SRAMs.
      - not finished
      - not read
      - 3 new cells (1 slew, 2 hold)
+   * - g1, global route with a slew margin of 15% on fin1's tree database
+     - 20ed9d1
+     - global route
+     - +56.4 (flow)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - none
+     - not read
+     - 34 slew buffers in 18 nets (15 in 8 before)
+   * - e3, ECO routing of the changed cells' nets only, on fin1's routed database
+     - 20ed9d1
+     - ECO round 1, DRT-1231, stopped in the retry
+     - +76.8 (flow, extracted)
+     - 0
+     - -7.3 (flow, FF)
+     - not run
+     - 564 markers in the first pass
+     - not read
+     - 3 new cells (1 slew, 2 hold)
+   * - e4, as e3 with the clock nets' spacing rules taken off
+     - not committed
+     - ECO round 1, DRT-1231, stopped in the retry
+     - +76.8 (flow, extracted)
+     - 0
+     - -7.3 (flow, FF)
+     - not run
+     - 28 markers in the first pass
+     - not read
+     - 3 new cells (1 slew, 2 hold)
+   * - e5, dry run of the full-route ECO round on fin1's routed database
+     - 14d4362
+     - ECO round 1 up to the router call
+     - +76.8 (flow, extracted)
+     - 0
+     - -7.3 (flow, FF)
+     - not run
+     - not routed
+     - not read
+     - 3 new cells (1 slew, 2 hold)
+   * - fin2, clean checkout, release 1.0
+     - 20ed9d1, ECO stage from 743a54b
+     - GDS, full sign-off (SIGNOFF PASS with the release bars), own scripts, views checked
+     - +71.4 (sign-off, SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 at the router and the deck
+     - 8,516
+     - 54,597 (2,153 hold buffers)
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
-(fin1), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
+(fin1 and fin2, and g1), eco_routing.rst (e2 to e5), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
 check_floorplan_macro_in_channel.rst. Runs that are not flow runs have
