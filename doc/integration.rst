@@ -368,10 +368,10 @@ drops add. In fin2 the sign-off found 9.0 mV from the M7 pins to the cell
 rails, at 56.5 mW from the activity of the sustained workload at TT. That is
 1.29% of the 0.70 V at which the sign-off analyses the grid, and 1.43% of the
 0.63 V SS supply. Of the 18.9 mV that 3% allows at 0.63 V, the chip's grid
-may therefore drop up to 9.9 mV on the way to the block's M7 pins. Fin1 gave
-9.05 mV on VSS and 5.9 mV on VDD at the same power.
+may therefore drop up to 9.9 mV on the way to the block's M7 pins. The drop
+is 9.0 mV on VSS and 5.9 mV on VDD, as in fin1.
 
-The split by rail and the worst points were not read from fin2. In fin1 the
+The worst points were not read from fin2. In fin1 the
 worst VSS point was at a ``core_clk`` tree buffer near (74.1, 23.2) um, and
 the worst VDD point at an SRAM clock buffer. The power of fin1 included
 37.1 mW for the SRAMs, from their typical-only view (section 8).

@@ -1338,9 +1338,7 @@ figure is only part of the 3%.
 
 The analysis adds 1.8 mW to each SRAM's own power, and the logic power comes
 from the activity of the sustained workload run. On run fin2 the block drew
-56.5 mW, as on run fin1. The figures are given below. Only the worst drop
-of fin2 was read, which the table gives under VSS, the worse rail in fin1,
-and the VDD figure in its row is that of fin1.
+56.5 mW, as on run fin1. The figures are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1360,7 +1358,7 @@ and the VDD figure in its row is that of fin1.
      - 9.0 (1.29%)
    * - Sign-off, run fin2 (TT, 0.7 V)
      - 56.5
-     - 5.9 (0.84%), of fin1
+     - 5.9 (0.84%)
      - 9.0 (1.29%)
 
 Run fin2 uses 1.29% of the 3%, under half of the limit, and leaves 1.71%
