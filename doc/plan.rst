@@ -1244,7 +1244,7 @@ Regions
 The regions follow the data flow from west to east. The centre band is at
 least 91 um wide at any outline, and the West and East regions share the rest
 in proportion to their cell area from the first synthesis. Their bounds are
-given below.
+given below. The framer is listed where the placement of run fin2 puts it.
 
 .. list-table::
    :header-rows: 1
@@ -1258,8 +1258,8 @@ given below.
      - 0 to 42
      - 0 to 50.1
      - Four lane slices, lane 0 north, each with its receiver, its
-       ``lane_fifo`` and its own clock tree. Deskew, ``line_buffer`` and
-       framer at the east end.
+       ``lane_fifo`` and its own clock tree. Deskew and ``line_buffer`` at
+       the east end.
    * - Centre
      - 42 to 134
      - 50.1 to 141.0
@@ -1269,7 +1269,8 @@ given below.
    * - East
      - 134 to 194.5
      - 141.0 to 198.9
-     - ``tx_scheduler``, ``rs_encoder`` and ``pam4_mapper`` along the middle,
+     - ``framer`` at the west end, beside the island's east pin channel.
+       ``tx_scheduler``, ``rs_encoder`` and ``pam4_mapper`` along the middle,
        ``tx_fir`` against the east edge, ``bc_rx``, ``bc_fifo`` and
        ``link_ctrl`` at the south-east corner, ``csr`` and ``tap_engine``
        north of the FIR.
@@ -1279,11 +1280,13 @@ that its Gray buses stay short. The lane buffers sit at the east end of their
 lane slices next to the deskew.
 
 The regions set the island's position only, and the placer is free inside
-the core. In the placed database of run routed-2 the framer's registers and
-most of its logic lie just east of the island (x = 141 to 152 um), beside the
-replay buffer's write side, rather than at the east end of the West region.
-The line buffer's frame words cross the island to reach them, as the replay
-reads do, on M6 and around the island's ends.
+the core. The West region's share of the width counts the framer's area, but
+the placer puts the framer east of the island, as it did in run routed-2. Of
+the 2,406 cells that the floorplan picture assigns to the framer in run
+fin2's placed database, 2,040 lie east of the island (x = 141.2 to 154.9 um),
+250 in the gap between the island's two rows, and 116 elsewhere in the Centre
+and West regions. The line buffer's frame words cross the island to reach the
+framer, as the replay reads do, on M6 and around the island's ends.
 
 Pins and routing
 ----------------
