@@ -409,7 +409,17 @@ check-views:
 # the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_BUILD)/final.odb
+# Release 1.0 first, then ECO 1 on its database (eco/eco1.mk); each is
+# signed off with its own configuration and own scripts.
+signoff: $(FLOW_BUILD)/final.odb $(ECO1)/final.odb
+	@status=0; \
+	signoff run signoff/argyle_ser.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/argyle_ser || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
+
+# 1.0 alone
+signoff-1.0: $(FLOW_BUILD)/final.odb
 	@status=0; \
 	signoff run signoff/argyle_ser.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/argyle_ser || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -427,7 +437,10 @@ signoff: $(FLOW_BUILD)/final.odb
 # The cell mix is judged on the placed database, where the outline's 52%
 # is defined; the tree and hold repair add about four points after it.
 OWN_THREADS     := 3
+OWN_REPORTS     ?= $(BUILD)/reports
 XSTATE_SOURCE   ?= rtl
+XSTATE_DESIGN   ?= design.json
+XSTATE_NETLIST  ?= $(FLOW_BUILD)/synth.v
 GRAY_BUS_ODB    ?= $(FLOW_BUILD)/final.odb
 GRAY_BUS_SPEF   ?= $(RESULTS)/6_final.spef
 GRAY_BUS_TREE   ?= 1
@@ -437,30 +450,33 @@ CELL_MIX_ODB    ?= $(FLOW_BUILD)/placed.odb
 SCAN_NETLIST    ?= $(RESULTS)/6_final.v
 SCAN_CHAINS     ?= $(FLOW_BUILD)/scan_chains_cts.txt
 NAK_NETLIST     ?= $(RESULTS)/6_final.v
+NAK_DESIGN      ?= design.json
 
 .PHONY: xstate gray-bus-report clock-tree-report nak-latency-report cell-mix-report \
         scan-shift-sim own-checks
 
 # The RTL by default; XSTATE_SOURCE=netlist simulates build/flow/synth.v
 xstate:
-	NETLIST=$(FLOW_BUILD)/synth.v scripts/xstate_check.sh $(XSTATE_SOURCE)
+	NETLIST=$(XSTATE_NETLIST) DESIGN_JSON=$(XSTATE_DESIGN) REPORT=$(OWN_REPORTS)/xstate.txt \
+	  scripts/xstate_check.sh $(XSTATE_SOURCE)
 
 gray-bus-report:
-	ODB=$(GRAY_BUS_ODB) SPEF=$(GRAY_BUS_SPEF) CLOCK_TREE_BUILT=$(GRAY_BUS_TREE) \
+	ODB=$(GRAY_BUS_ODB) SPEF=$(GRAY_BUS_SPEF) CLOCK_TREE_BUILT=$(GRAY_BUS_TREE) REPORT=$(OWN_REPORTS)/gray_bus.txt \
 	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/gray_bus_report.tcl
 
 clock-tree-report:
-	ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) \
+	ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) REPORT=$(OWN_REPORTS)/clock_tree.txt \
 	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/clock_tree_report.tcl
 
 nak-latency-report:
-	scripts/nak_latency_report.sh $(NAK_NETLIST)
+	DESIGN_JSON=$(NAK_DESIGN) REPORT=$(OWN_REPORTS)/nak_latency.txt scripts/nak_latency_report.sh $(NAK_NETLIST)
 
 cell-mix-report:
-	ODB=$(CELL_MIX_ODB) openroad -exit -no_init -threads 1 scripts/cell_mix_report.tcl
+	ODB=$(CELL_MIX_ODB) REPORT=$(OWN_REPORTS)/cell_mix.txt \
+	  openroad -exit -no_init -threads 1 scripts/cell_mix_report.tcl
 
 scan-shift-sim:
-	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+	REPORT=$(OWN_REPORTS)/scan_shift.txt scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # Runs every script, then fails if any failed
 own-checks:
@@ -470,3 +486,9 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# ECO 1, release 1.1
+# ----------------------------------------------------------------------
+
+include eco/eco1.mk

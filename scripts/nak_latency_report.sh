@@ -8,12 +8,14 @@
 # The netlist defaults to the flow's final one. SEEDS lists the bench
 # seeds; LOGS names a folder of earlier run transcripts (rtl.seedN.log
 # and netlist.seedN.log, or .txt) to report on without simulating.
-# REPORT names the report file.
+# DESIGN_JSON names the RTL and bench (design.json by default), REPORT
+# the report file.
 
 set -u
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/results/asap7/argyle_ser/base/6_final.v}
+design_json=${DESIGN_JSON:-design.json}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 logs=${LOGS:-}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -69,7 +71,7 @@ if [ -z "$logs" ]; then
   for tool in verilator yosys timeout; do
     command -v $tool > /dev/null || fail "no $tool on PATH"
   done
-  for file in design.json tests/nak_latency_probe.sv tests/clock_gate_cells.sv scripts/cell_models.sh; do
+  for file in "$design_json" tests/nak_latency_probe.sv tests/clock_gate_cells.sv scripts/cell_models.sh; do
     [ -r "$file" ] || fail "no $file"
   done
   [ -r "$netlist" ] || fail "no netlist $netlist"
@@ -80,10 +82,10 @@ if [ -z "$logs" ]; then
   write_sram_model "$models" "$work/fakeram_256x64.v" \
     || fail "cannot prepare the SRAM model from $models/fakeram_256x64.v"
 
-  mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list of design.json"
-  mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
-    || fail "cannot read the bench files of design.json"
+  mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || fail "cannot read the file list of $design_json"
+  mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json") \
+    || fail "cannot read the bench files of $design_json"
   for file in "${rtl_files[@]}" "${bench_files[@]}"; do
     [ -r "$file" ] || fail "no source $file"
   done
@@ -91,7 +93,7 @@ if [ -z "$logs" ]; then
   for file in "${rtl_files[@]}"; do
     [[ $file == */argyle_pkg.sv ]] && package=$file
   done
-  [ -n "$package" ] || fail "no argyle_pkg.sv in design.json"
+  [ -n "$package" ] || fail "no argyle_pkg.sv in $design_json"
 
   # Cell functions come from the slow Liberty of each Vt; the clock gate
   # has a state table, which tests/clock_gate_cells.sv stands in for.
@@ -121,7 +123,7 @@ if [ -z "$logs" ]; then
     simulate netlist $seed
   done
   logs=$work
-  rtl_text="RTL and bench of design.json"
+  rtl_text="RTL and bench of $design_json"
   netlist_text="$netlist ($(date -r "$netlist" '+%F %T')), zero-delay cell models from the kit's slow Liberty"
   simulator_text="$(verilator --version), probe tests/nak_latency_probe.sv"
 else

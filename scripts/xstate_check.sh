@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------
 
 # Usage: scripts/xstate_check.sh rtl|netlist [bench patch]
-# The netlist is build/flow/synth.v unless NETLIST names another; REPORT
-# names the report file.
+# The netlist is build/flow/synth.v unless NETLIST names another, and the
+# RTL that of design.json unless DESIGN_JSON names another; REPORT names
+# the report file.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -15,6 +16,7 @@ source_kind=${1:-rtl}
 patch=${2:-}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 netlist=${NETLIST:-build/flow/synth.v}
+design_json=${DESIGN_JSON:-design.json}
 work=build/xstate
 report=${REPORT:-build/reports/xstate.txt}
 models=$flow_home/platforms/asap7/verilog
@@ -59,15 +61,15 @@ write_sram_model "$models" "$work/fakeram_256x64.v" \
 sources=()
 case $source_kind in
   rtl)
-    [ -r design.json ] || fail "no design.json"
-    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-      || fail "cannot read the file list of design.json"
+    [ -r "$design_json" ] || fail "no $design_json"
+    mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+      || fail "cannot read the file list of $design_json"
     for file in "${sources[@]}"; do
       [ -r "$file" ] || fail "no RTL file $file"
     done
     # The clock gate is the kit cell itself
     sources+=("$models/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-    description="RTL of design.json"
+    description="RTL of $design_json"
     ;;
   netlist)
     [ -r "$netlist" ] || fail "no netlist $netlist"

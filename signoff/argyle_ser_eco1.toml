@@ -13,6 +13,19 @@ odb   = "build/eco1/final.odb"
 gds   = "build/eco1/final.gds"
 
 # ----------------------------------------------------------------------
+# Frozen from release 1.0
+# ----------------------------------------------------------------------
+
+# The ECO starts from the 1.0 final database that make builds from the
+# committed 1.0 sources. Only the new registers join the clock tree, and
+# only the cone copy removes cells (eco/eco1_removed.toml lists them).
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["replay_timed_out_reg", "u_csr.replay_timeout_count*"]
+reason = "the 17 new registers of REPLAY_TIMEOUTS join the core_clk tree at the leaves of their neighbours"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
