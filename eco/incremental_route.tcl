@@ -71,6 +71,29 @@ proc release_wires {held} {
   }
 }
 
+# The routed database keeps the access points that the routing stage chose,
+# and each cell's index into that catalog. New cells have none, and with
+# the two mixed the router stops with DRT-1231 on a pin whose stored point
+# no longer fits, or crashes writing the points back. The catalog is
+# cleared so that the router computes pin access for every cell afresh;
+# no shape changes.
+proc clear_access_points {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} { $mpin clearPinAccess $index }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+}
+
 proc read_markers {path} {
   set markers {}
   set file [open $path]
@@ -104,8 +127,9 @@ proc route_open_nets {drc_report start_cells} {
   }
   puts "route: [llength $open_nets] nets to route"
 
-  set arguments [list -output_drc $drc_report -verbose 1]
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # Markers that stay after eight iterations are against held wires, which
+  # the router cannot move; those nets are released for the next attempt.
+  set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 8]
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments OR_K -or_k 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -117,6 +141,7 @@ proc route_open_nets {drc_report start_cells} {
   # A net of a new marker loses its wires and is routed again, with any
   # net that the router names in a DRT-1231 stop.
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    clear_access_points
     set held [hold_wires]
     puts "route: attempt $attempt, [llength $held] nets held as special wiring"
     set failed [catch {detailed_route {*}$arguments} message]

@@ -149,3 +149,22 @@ reason   = "Gray-coded read pointers, one bit changing a read; the write side's 
 scheme = "qualified"
 from   = ["g_lane[*].u_lane_fifo.g_row[*].row_data[*]_reg", "u_bc_fifo.g_row[*].row_data[*]_reg"]
 reason = "buffer rows are read only behind the synchronized write pointer, which shows them written at least two read clocks earlier"
+
+# ----------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------
+
+# The stage's time (under 30 minutes at eight threads) is not a figure of
+# the sign-off; the ECO stage reports it (8_stage_time.txt).
+[[goal]]
+figure = "nets_rerouted"
+max    = 2000
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_moved"
