@@ -41,11 +41,11 @@ $(ECO1_SOURCES)/design.json: $(RTL_FILES) $(wildcard tb/*.sv) design.json doc/in
                              $(ECO1_PATCHES) eco/apply.sh
 	eco/apply.sh $(ECO1_SOURCES) $(ECO1_PATCHES)
 
-$(ECO1_SOURCES)/rtl/%.sv: $(ECO1_SOURCES)/design.json ;
-
-$(ECO1_INPUTS)/rtl/%.sv: $(ECO1_SOURCES)/rtl/%.sv
+# A static pattern, so that the copy of the checkout's rtl/ below never
+# stands in for a patched file
+$(ECO1_RTL): $(ECO1_INPUTS)/rtl/%.sv: $(ECO1_SOURCES)/design.json
 	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+	@cmp -s $(ECO1_SOURCES)/rtl/$*.sv $@ || cp $(ECO1_SOURCES)/rtl/$*.sv $@
 
 $(ECO1_INPUTS)/%: % FORCE
 	@mkdir -p $(@D)
@@ -103,6 +103,10 @@ ECO1_ROUNDS := 1 2 3
 ECO1_FILES  := flow/backend.mk flow/config.mk flow/outline.mk flow/extract.tcl flow/clock_report.tcl \
                constraints/func.sdc constraints/shift.sdc \
                eco/functional_eco.tcl eco/route.tcl eco/incremental_route.tcl eco/repair_round.tcl
+
+# Written by the 1.0 route and tree stages beside their databases
+$(FLOW_BUILD)/routed.sdc: $(FLOW_BUILD)/route.done ;
+$(FLOW_BUILD)/scan_chains_cts.txt: $(FLOW_BUILD)/cts.done ;
 
 $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)/scan_chains_cts.txt \
                   $(ECO1)/plan.tcl $(call eco1_copies,$(ECO1_FILES))
