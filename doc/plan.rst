@@ -1244,7 +1244,8 @@ Regions
 The regions follow the data flow from west to east. The centre band is at
 least 91 um wide at any outline, and the West and East regions share the rest
 in proportion to their cell area from the first synthesis. Their bounds are
-given below. The framer is listed where the placement of run fin2 puts it.
+given below, and the contents are listed where the placement of run fin2 puts
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1257,36 +1258,274 @@ given below. The framer is listed where the placement of run fin2 puts it.
    * - West
      - 0 to 42
      - 0 to 50.1
-     - Four lane slices, lane 0 north, each with its receiver, its
-       ``lane_fifo`` and its own clock tree. Deskew and ``line_buffer`` at
-       the east end.
+     - Four lane slices, lane 0 north, each with its receiver against the
+       west edge, its ``lane_fifo`` east of the receiver and its own clock
+       tree. ``line_buffer`` across the whole width between lanes 1 and 2,
+       and the deskew along the east end.
    * - Centre
      - 42 to 134
      - 50.1 to 141.0
      - SRAM island, ``stream_pipe`` stage 1 between the island and the north
-       edge and stage 2 between the island and the south edge. The
-       pass-through pins lie over this band.
+       edge and stage 2 between the island and the south edge. The east parts
+       of the ``lane_fifo`` of lanes 0 and 3 share these two bands at their
+       west end. Most of the replay buffer's logic lies along the island's
+       south edge and in the gap between its rows. The pass-through pins lie
+       over this band.
    * - East
      - 134 to 194.5
      - 141.0 to 198.9
      - ``framer`` at the west end, beside the island's east pin channel.
-       ``tx_scheduler``, ``rs_encoder`` and ``pam4_mapper`` along the middle,
-       ``tx_fir`` against the east edge, ``bc_rx``, ``bc_fifo`` and
-       ``link_ctrl`` at the south-east corner, ``csr`` and ``tap_engine``
-       north of the FIR.
+       ``tx_fir`` north of y = 50 um, from the framer to the east edge.
+       South of the FIR, ``bc_rx`` and ``bc_fifo`` along the south edge at
+       the west end, ``link_ctrl``, ``csr`` and ``tx_scheduler`` north of
+       them, ``tap_engine`` and the mapper's output register against the
+       FIR, and ``rs_encoder`` in the south-east corner.
 
 Each elastic buffer keeps both of its sides and its synchronizers together, so
-that its Gray buses stay short. The lane buffers sit at the east end of their
-lane slices next to the deskew.
+that its Gray buses stay short. The lane buffers lie east of their receivers,
+next to the deskew, and those of lanes 0 and 3 reach into the centre band.
 
 The regions set the island's position only, and the placer is free inside
 the core. The West region's share of the width counts the framer's area, but
-the placer puts the framer east of the island, as it did in run routed-2. Of
-the 2,406 cells that the floorplan picture assigns to the framer in run
-fin2's placed database, 2,040 lie east of the island (x = 141.2 to 154.9 um),
-250 in the gap between the island's two rows, and 116 elsewhere in the Centre
-and West regions. The line buffer's frame words cross the island to reach the
-framer, as the replay reads do, on M6 and around the island's ends.
+the placer puts the framer east of the island, as it did in run routed-2. The
+line buffer's frame words cross the island to reach the framer, as the replay
+reads do, on M6 and around the island's ends.
+
+The placed position of each unit in run fin2 is given below. The figures were
+read from fin2's placed database, in the copy made by a rebuild of release
+1.0 from the same committed files at the same thread count. Cells
+are assigned to units by the floorplan picture's rule, with each of the
+picture's units split by module instance. A register belongs to the unit that
+its instance name gives, and a logic cell to the unit of the nearest such
+register that it feeds, or else of the one that drives it. A cell's position
+is its centre in die coordinates. A unit that the placer split has a row for
+each part, and its scattered cells are counted on a row of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 12 18 18
+
+   * - Unit
+     - Part
+     - Cells
+     - x (um)
+     - y (um)
+   * - Lane 0 receiver
+     - West
+     - 1,920
+     - 1.9 to 35.5
+     - 101.7 to 133.5
+   * - Lane 1 receiver
+     - West
+     - 1,969
+     - 1.9 to 27.1
+     - 76.8 to 112.2
+   * - Lane 2 receiver
+     - West
+     - 1,952
+     - 1.9 to 25.0
+     - 19.6 to 59.3
+   * - Lane 3 receiver
+     - West
+     - 1,974
+     - 1.9 to 43.7
+     - 1.2 to 23.9
+   * - Lane 0 ``lane_fifo``
+     - West
+     - 1,225
+     - 18.2 to 50.1
+     - 111.6 to 133.0
+   * -
+     - Centre, north of the island
+     - 1,076
+     - 50.1 to 68.8
+     - 113.0 to 132.4
+   * -
+     - Scattered
+     - 8
+     -
+     -
+   * - Lane 1 ``lane_fifo``
+     - West
+     - 2,303
+     - 14.2 to 49.5
+     - 85.2 to 112.2
+   * -
+     - Scattered
+     - 1
+     -
+     -
+   * - Lane 2 ``lane_fifo``
+     - West
+     - 2,310
+     - 16.1 to 49.8
+     - 15.8 to 43.3
+   * - Lane 3 ``lane_fifo``
+     - West
+     - 307
+     - 26.2 to 50.1
+     - 3.4 to 20.7
+   * -
+     - Centre, south of the island
+     - 1,996
+     - 50.1 to 83.8
+     - 1.8 to 23.1
+   * - ``line_buffer``
+     - West
+     - 6,831
+     - 2.4 to 50.0
+     - 41.4 to 87.3
+   * -
+     - Gap between the SRAM rows
+     - 116
+     - 58.2 to 81.1
+     - 66.6 to 69.3
+   * -
+     - Scattered
+     - 4
+     -
+     -
+   * - Deskew
+     - West
+     - 617
+     - 25.0 to 49.9
+     - 23.1 to 124.9
+   * -
+     - Centre
+     - 216
+     - 50.1 to 117.8
+     - 11.5 to 122.7
+   * -
+     - Scattered
+     - 4
+     -
+     -
+   * - ``stream_pipe`` stage 1
+     - Centre, north of the island
+     - 1,024
+     - 49.7 to 141.0
+     - 110.8 to 133.5
+   * - ``stream_pipe`` stage 2
+     - Centre, south of the island
+     - 768
+     - 49.9 to 141.1
+     - 1.2 to 23.1
+   * - Replay buffer logic
+     - Centre, south of the island
+     - 742
+     - 53.1 to 141.0
+     - 14.4 to 23.6
+   * -
+     - Gap between the SRAM rows
+     - 427
+     - 58.8 to 131.9
+     - 66.6 to 69.3
+   * -
+     - East
+     - 239
+     - 141.1 to 154.5
+     - 20.1 to 86.5
+   * -
+     - Scattered
+     - 30
+     -
+     -
+   * - ``framer``
+     - East
+     - 2,040
+     - 141.2 to 154.9
+     - 35.0 to 105.2
+   * -
+     - Gap between the SRAM rows
+     - 250
+     - 61.8 to 132.8
+     - 66.6 to 69.3
+   * -
+     - Scattered
+     - 116
+     -
+     -
+   * - ``tx_fir``
+     - East, north of y = 50 um
+     - 11,887
+     - 148.0 to 200.3
+     - 50.1 to 131.1
+   * -
+     - East, south of y = 50 um
+     - 260
+     - 145.0 to 200.0
+     - 35.8 to 49.8
+   * - ``tap_engine``
+     - East, south of the FIR
+     - 751
+     - 160.2 to 192.7
+     - 32.0 to 52.5
+   * -
+     - East, inside the FIR
+     - 120
+     - 147.6 to 182.3
+     - 78.7 to 91.7
+   * - ``csr``
+     - East, south of the FIR
+     - 1,213
+     - 141.9 to 191.5
+     - 26.6 to 57.4
+   * -
+     - Scattered
+     - 11
+     -
+     -
+   * - ``link_ctrl``
+     - East
+     - 2,042
+     - 141.9 to 178.0
+     - 15.0 to 63.9
+   * - ``tx_scheduler``
+     - East
+     - 207
+     - 141.9 to 175.4
+     - 20.9 to 63.3
+   * -
+     - Centre, south of the island
+     - 53
+     - 96.6 to 140.8
+     - 19.8 to 23.1
+   * - Mapper output register
+     - East
+     - 33
+     - 170.6 to 191.5
+     - 38.2 to 53.1
+   * - ``rs_encoder``
+     - East, south-east corner
+     - 1,745
+     - 160.2 to 194.6
+     - 12.3 to 47.4
+   * -
+     - Scattered
+     - 30
+     -
+     -
+   * - ``bc_rx``
+     - East, south edge
+     - 218
+     - 144.3 to 167.0
+     - 11.5 to 21.5
+   * -
+     - East, at the back-channel pins
+     - 14
+     - 197.5 to 200.3
+     - 9.6 to 30.1
+   * - ``bc_fifo``
+     - East, south edge
+     - 578
+     - 140.9 to 165.3
+     - 10.9 to 27.4
+
+The mapper has no register under its own instance name, since its output
+register takes the name of the net that it drives (``symbols``). The rule
+therefore counts its logic with the units around it, and the table lists the
+output register instead. The framer's scattered cells lie in the Centre and
+West regions.
 
 Pins and routing
 ----------------
