@@ -27,7 +27,7 @@ ECO1_BACKEND := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
                 FILL_CELLS="$(FILL_CELLS)"
 
-.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-final eco1-signoff eco1-own-checks
+.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-except eco1-final eco1-signoff eco1-own-checks
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -153,6 +153,11 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	touch $@
 
 $(ECO1)/eco.odb: $(ECO1)/eco.done ;
+
+# Writes the cells that the cone copy removed into the frozen exceptions
+# of the ECO's sign-off configuration, which is committed with them
+eco1-except: $(ECO1)/eco.odb
+	python3 eco/frozen_except.py $(ECO1_REPORTS)/8_1_edit_figures.txt signoff/argyle_ser_eco1.toml
 
 # ----------------------------------------------------------------------
 # Final report, GDS and picture of the ECO
