@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all model sim synth outline floorplan place check-floorplan placed-db place-report \
         floorplan-picture \
-        scan check-scan cts grt route eco final gds views signoff FORCE
+        scan check-scan cts grt route eco final gds views signoff signoff-1.0 FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -391,11 +391,12 @@ $(VIEWS)/views.done: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/shift_$(corner).d
 # views can be checked with CHECKED_VIEWS=folder.
 CHECKED_VIEWS  ?= $(VIEWS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/argyle_ser/report.json
+VIEWS_REPORTS  ?= $(BUILD)/reports/views
 
 check-views:
 	@test -e $(CHECKED_VIEWS)/argyle_ser.lef || { echo "FAIL  check_views  no views in $(CHECKED_VIEWS)"; exit 1; }
 	VIEWS=$(CHECKED_VIEWS) VIEWS_ODB=$(VIEWS_ODB) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
-	  REPORT_DIR=$(BUILD)/reports/views THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE) \
+	  REPORT_DIR=$(VIEWS_REPORTS) THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE) \
 	  scripts/check_views.sh
 
 # ----------------------------------------------------------------------

@@ -27,7 +27,8 @@ ECO1_BACKEND := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
                 FILL_CELLS="$(FILL_CELLS)"
 
-.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-except eco1-final eco1-signoff eco1-own-checks
+.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-except eco1-final eco1-views eco1-check-views \
+        eco1-signoff eco1-own-checks
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -179,6 +180,19 @@ $(ECO1)/final.done: $(ECO1)/eco.odb $(call eco1_copies,$(FINAL_FILES))
 	touch $@
 
 $(ECO1)/final.odb: $(ECO1)/final.done ;
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------
+
+# The 1.0 view sessions on the ECO's final database, into a folder of
+# their own, checked against the ECO's sign-off report
+eco1-views: $(ECO1)/final.odb
+	$(MAKE) --no-print-directory views VIEWS=$(ECO1)/views VIEWS_ODB=$(ECO1)/final.odb VIEWS_GDS=$(ECO1)/final.gds
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views CHECKED_VIEWS=$(ECO1)/views VIEWS_ODB=$(ECO1)/final.odb \
+	  SIGNOFF_REPORT=$(BUILD)/signoff/argyle_ser_eco1/report.json VIEWS_REPORTS=$(BUILD)/reports/eco1/views
 
 # ----------------------------------------------------------------------
 # Sign-off of the ECO and its own scripts
