@@ -199,6 +199,7 @@ proc route_open_nets {drc_report start_cells} {
         $iterm disconnect
         $iterm connect $net
       }
+      $net clearGuides
     }
     global_route -end_incremental
   }
