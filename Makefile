@@ -444,6 +444,8 @@ XSTATE_NETLIST  ?= $(FLOW_BUILD)/synth.v
 GRAY_BUS_ODB    ?= $(FLOW_BUILD)/final.odb
 GRAY_BUS_SPEF   ?= $(RESULTS)/6_final.spef
 GRAY_BUS_TREE   ?= 1
+PATH_CLASS_ODB  ?= $(FLOW_BUILD)/final.odb
+PATH_CLASS_SPEF ?= $(RESULTS)/6_final.spef
 CLOCK_TREE_ODB  ?= $(FLOW_BUILD)/final.odb
 CLOCK_TREE_SPEF ?= $(RESULTS)/6_final.spef
 CELL_MIX_ODB    ?= $(FLOW_BUILD)/placed.odb
@@ -452,8 +454,8 @@ SCAN_CHAINS     ?= $(FLOW_BUILD)/scan_chains_cts.txt
 NAK_NETLIST     ?= $(RESULTS)/6_final.v
 NAK_DESIGN      ?= design.json
 
-.PHONY: xstate gray-bus-report clock-tree-report nak-latency-report cell-mix-report \
-        scan-shift-sim own-checks
+.PHONY: xstate gray-bus-report path-class-report clock-tree-report nak-latency-report \
+        cell-mix-report scan-shift-sim own-checks
 
 # The RTL by default; XSTATE_SOURCE=netlist simulates build/flow/synth.v
 xstate:
@@ -463,6 +465,12 @@ xstate:
 gray-bus-report:
 	ODB=$(GRAY_BUS_ODB) SPEF=$(GRAY_BUS_SPEF) CLOCK_TREE_BUILT=$(GRAY_BUS_TREE) REPORT=$(OWN_REPORTS)/gray_bus.txt \
 	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/gray_bus_report.tcl
+
+# Worst setup and hold path of each class on record; not one of the
+# own checks, since slack is judged by sign-off
+path-class-report:
+	ODB=$(PATH_CLASS_ODB) SPEF=$(PATH_CLASS_SPEF) REPORT=$(OWN_REPORTS)/path_classes.txt \
+	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/path_class_report.tcl
 
 clock-tree-report:
 	ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) REPORT=$(OWN_REPORTS)/clock_tree.txt \
