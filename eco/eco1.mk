@@ -28,7 +28,7 @@ ECO1_BACKEND := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 FILL_CELLS="$(FILL_CELLS)"
 
 .PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-except eco1-final eco1-views eco1-check-views \
-        eco1-signoff eco1-own-checks
+        eco1-path-class-report eco1-signoff eco1-own-checks
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -180,6 +180,11 @@ $(ECO1)/final.done: $(ECO1)/eco.odb $(call eco1_copies,$(FINAL_FILES))
 	touch $@
 
 $(ECO1)/final.odb: $(ECO1)/final.done ;
+
+# Worst path of each class on the ECO's final database
+eco1-path-class-report: $(ECO1)/final.odb
+	$(MAKE) --no-print-directory path-class-report OWN_REPORTS=$(BUILD)/reports/eco1 \
+	  PATH_CLASS_ODB=$(ECO1)/final.odb PATH_CLASS_SPEF=$(ECO1_RESULTS)/6_final.spef
 
 # ----------------------------------------------------------------------
 # Hand-off views of release 1.1
