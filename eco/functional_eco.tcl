@@ -27,7 +27,6 @@ foreach inst [$block getInsts] {
 set start_nets [llength [$block getNets]]
 
 remove_fillers
-global_route -start_incremental
 
 set touched [dict create]
 proc touch {net} {
@@ -348,18 +347,10 @@ proc pin_neighbour_nets {cells margin} {
   return $nets
 }
 
-# Reconnecting a pin marks the net for the incremental global route, so
-# that its guides are new.
 set neighbours 0
 foreach name [pin_neighbour_nets $added 40] {
   if {[dict exists $touched $name]} continue
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $net clearGuides
-  touch $net
+  touch [$block findNet $name]
   incr neighbours
 }
 puts "eco: $neighbours nets beside new cells' pins routed again"
@@ -369,7 +360,13 @@ dict for {name flag} $touched {
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
+
+# Every net gets new guides. The detailed router rejects the guides stored
+# with the 1.0 database for a net that it routes again (DRT-0218, run t2),
+# and an incremental global route leaves a net whose pins are unchanged
+# half routed (RSZ-0074 on _29520_, first eco1 run). Held nets keep their
+# wires whatever their guides.
+global_route
 
 # ----------------------------------------------------------------------
 # Repair before routing

@@ -188,20 +188,14 @@ proc route_open_nets {drc_report start_cells} {
       puts "route: attempt $attempt left $new_markers new markers on [llength [lsort -unique $retry]] nets"
       if {$new_markers == 0} break
     }
-    # A released net's stored guides are those of the 1.0 route, and the
-    # router rejects them (DRT-0218, run t2), so the global router routes
-    # the released nets again; reconnecting a pin marks its net for that.
-    global_route -start_incremental
+    # A released net's stored guides are those of the 1.0 route, which the
+    # router rejects (DRT-0218, run t2), so every net is routed globally
+    # again; the held nets keep their wires.
     foreach net [lsort -unique $retry] {
       dict set routed [$net getName] 1
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $net clearGuides
     }
-    global_route -end_incremental
+    global_route
   }
   if {$attempt > 3} { error "route: new markers left after three attempts ($drc_report)" }
   puts "route: [dict size $routed] nets routed"
