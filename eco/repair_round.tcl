@@ -75,12 +75,13 @@ set start_cells [dict create]
 set file [open $::env(ARGYLE_START_CELLS)]
 while {[gets $file name] >= 0} { dict set start_cells $name 1 }
 close $file
+# Fillers go first, since a dont_touch cell cannot be removed
+remove_fillers
+global_route -start_incremental
+
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-
-remove_fillers
-global_route -start_incremental
 
 if {$slew_miss} {
   repair_design -verbose
