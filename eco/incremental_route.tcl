@@ -20,32 +20,9 @@
 # net's global-route guides are kept aside meanwhile (the router stops
 # with DRT-0218 on guides of a special net) and restored after, for the
 # next round's incremental global route.
-# The router checks corner spacing and end of line only between routed
-# nets, not against special wiring: run eco1 left 115 corner-spacing and 7
-# end-of-line misses between its new wires and held ones, which sign-off's
-# routing check and the DRC deck found. A net with a wire in a 2 um bin
-# that an open net's guides reach, or in a bin beside one, therefore keeps
-# its wire as a routed net, and only nets away from the open nets are held.
-proc open_bins {open_nets} {
-  global block
-  set bins [dict create]
-  foreach name $open_nets {
-    foreach guide [[$block findNet $name] getGuides] {
-      set box [$guide getBox]
-      for {set i [expr {[$box xMin] / 2000 - 1}]} {$i <= [$box xMax] / 2000 + 1} {incr i} {
-        for {set j [expr {[$box yMin] / 2000 - 1}]} {$j <= [$box yMax] / 2000 + 1} {incr j} {
-          dict set bins "$i,$j" 1
-        }
-      }
-    }
-  }
-  return $bins
-}
-
-proc hold_wires {bins} {
+proc hold_wires {} {
   global block
   set held {}
-  set kept 0
   set path  [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
   set paths [odb::new_dbWirePathItr]
@@ -53,29 +30,19 @@ proc hold_wires {bins} {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set boxes {}
-    set near 0
+    set swire [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $shape]} {
         set box [odb::dbWirePathShape_shape_get $shape]
-        lappend boxes $box
-        if {!$near && [dict exists $bins "[expr {[$box xMin] / 2000}],[expr {[$box yMin] / 2000}]"]} { set near 1 }
-      }
-    }
-    if {$near} {
-      incr kept
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getVia] }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
       }
     }
     set guides {}
@@ -88,7 +55,6 @@ proc hold_wires {bins} {
     $net setSpecial
     lappend held [list $net $wire $guides]
   }
-  puts "route: $kept nets beside the open nets keep their wires as routed nets"
   return $held
 }
 
@@ -188,7 +154,7 @@ proc route_open_nets {drc_report start_cells} {
   # net that the router names in a DRT-1231 stop.
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     clear_access_points
-    set held [hold_wires [open_bins [lsort [dict keys $routed]]]]
+    set held [hold_wires]
     puts "route: attempt $attempt, [llength $held] nets held as special wiring"
     set failed [catch {detailed_route {*}$arguments} message]
     release_wires $held
