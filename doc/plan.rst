@@ -1236,13 +1236,15 @@ east. Every pin channel is at least 8 um wide, for hold buffers.
 
 The rows are 4 um apart, since no pins face the gap. At the estimated outline
 this leaves (129.7 - 88.0) / 2 = 20.9 um north and south of the island for the
-two stages of ``stream_pipe``.
+two stages of ``stream_pipe``. In run fin2 these bands also hold parts of the
+lane 0 and lane 3 buffers, most of the replay buffer's logic and part of
+``tx_scheduler`` (Regions, below).
 
 Regions
 -------
 
 The regions follow the data flow from west to east. The centre band is at
-least 91 um wide at any outline, and the West and East regions share the rest
+least 90.9 um wide at any outline, and the West and East regions share the rest
 in proportion to their cell area from the first synthesis. Their bounds are
 given below, and the contents are listed where the placement of run fin2 puts
 them.

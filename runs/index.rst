@@ -198,11 +198,33 @@ with taps, without the SRAMs.
      - 0 at the router and the deck
      - 8,516
      - 54,597 (2,153 hold buffers)
+   * - eco1a, ECO 1 (REPLAY_TIMEOUTS) on the rebuilt 1.0 database, release 1.1
+     - b9b2a14
+     - GDS, full sign-off of the ECO (SIGNOFF FAIL on routing, DRC and record), own scripts
+     - +79.9 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 at the router, 122 at sign-off's routing check, 9 in the deck's windows
+     - 8,546
+     - 54,912 (714 added, 399 removed)
+   * - eco1b, ECO 1 with the nets beside the open nets kept as routed nets
+     - 3b70e68
+     - ECO route, stopped with DRT-1231 in the third pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 295 after the second pass
+     - not read
+     - not read
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
-(fin1 and fin2, and g1), eco_routing.rst (e2 to e5), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
+(fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a,
+eco1b and trial t1 of ECO 1, with the worst path of each class of the 1.1
+database), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
 check_floorplan_macro_in_channel.rst. Runs that are not flow runs have
