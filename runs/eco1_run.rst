@@ -159,7 +159,19 @@ Trial eco1b stopped on a pin that its own rip-up left without access::
 The retry of the route script did not catch it, since the router's
 message to Tcl holds only the code and not the pin. The change was taken
 back, and eco1a's route is the one committed. Its corner-spacing misses
-stay open (section 6).
+stay open (section 7).
+
+Trial f1 then started from eco1a's routed database, removed the wires of
+the 211 nets named in sign-off's 122 routing misses and routed them with
+eco1b's script, which kept 13,154 nets beside them as routed nets. The
+router's passes left 1,159 and then 97 markers, and the third pass
+stopped on the same pin as eco1b::
+
+   [ERROR DRT-1231] Pin response_address\[6\]_reg/SE does not have access point
+
+Both stops, and those of 1.0's trials (runs/eco_routing.rst), are on the
+scan enable pin of an SDFH flop in a region where the router rips up
+routed nets. Why that pin loses its access was not traced.
 
 4. Rounds on extracted parasitics
 ---------------------------------
@@ -303,9 +315,9 @@ The items below are open.
   wires and held wires. The cause is known: the router does not check
   those rules against special wiring. The remedy tried in eco1b (nets
   beside the open nets kept as routed nets) stopped with DRT-1231 and was
-  taken back. A remedy that keeps those nets routed but limits the region
-  to the markers' nets, with the retry reading the pin from the router's
-  log, is the next step.
+  taken back, and trial f1, which routed only the misses' 211 nets the
+  same way, stopped on the same scan enable pin. Tracing that pin's loss of
+  access is the next step.
 * The ECO has no row in runs/signoff.csv, so its record check fails.
 * ``make signoff`` from a clean checkout was not run end to end at the
   release commit. The 1.0 stages, the ECO stages and both sign-offs ran in

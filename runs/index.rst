@@ -218,12 +218,22 @@ with taps, without the SRAMs.
      - 295 after the second pass
      - not read
      - not read
+   * - f1, eco1a's 211 nets of sign-off's routing misses routed again as in eco1b
+     - 3b70e68 route script
+     - ECO route on eco1a's database, stopped with DRT-1231 in the third pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 97 after the second pass
+     - not read
+     - not read
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
 (fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a,
-eco1b and trial t1 of ECO 1, with the worst path of each class of the 1.1
+eco1b and trials t1 and f1 of ECO 1, with the worst path of each class of the 1.1
 database), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
