@@ -1247,7 +1247,9 @@ The regions follow the data flow from west to east. The centre band is at
 least 90.9 um wide at any outline, and the West and East regions share the rest
 in proportion to their cell area from the first synthesis. Their bounds are
 given below, and the contents are listed where the placement of run fin2 puts
-them.
+them. The estimate counts from the core's west edge. The bounds of run
+place-taps9 are die coordinates, in which the core spans x = 1.6 to 200.5 um,
+as are all unit positions below.
 
 .. list-table::
    :header-rows: 1
@@ -1259,7 +1261,7 @@ them.
      - Contents
    * - West
      - 0 to 42
-     - 0 to 50.1
+     - 1.6 to 50.1
      - Four lane slices, lane 0 north, each with its receiver against the
        west edge, its ``lane_fifo`` east of the receiver and its own clock
        tree. ``line_buffer`` across the whole width between lanes 1 and 2,
@@ -1275,7 +1277,7 @@ them.
        over this band.
    * - East
      - 134 to 194.5
-     - 141.0 to 198.9
+     - 141.0 to 200.5
      - ``framer`` at the west end, beside the island's east pin channel.
        ``tx_fir`` north of y = 50 um, from the framer to the east edge.
        South of the FIR, ``bc_rx`` and ``bc_fifo`` along the south edge at
