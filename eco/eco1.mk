@@ -101,13 +101,43 @@ $(ECO1)/plan.tcl: $(ECO1)/plan.done ;
 eco1: $(ECO1)/eco.odb
 
 ECO1_ROUNDS := 1 2 3
+ECO1_CHECKS := 1 2 3 4
 ECO1_FILES  := flow/backend.mk flow/config.mk flow/outline.mk flow/extract.tcl flow/clock_report.tcl \
                constraints/func.sdc constraints/shift.sdc \
-               eco/functional_eco.tcl eco/route.tcl eco/incremental_route.tcl eco/repair_round.tcl
+               eco/functional_eco.tcl eco/route.tcl eco/check_route.tcl eco/incremental_route.tcl \
+               eco/repair_round.tcl
 
 # Written by the 1.0 route and tree stages beside their databases
 $(FLOW_BUILD)/routed.sdc: $(FLOW_BUILD)/route.done ;
 $(FLOW_BUILD)/scan_chains_cts.txt: $(FLOW_BUILD)/cts.done ;
+
+# After each route, the router's check runs on the written database in a
+# session of its own, and the nets of its markers against held wires are
+# routed again, until a check finds none. The shell variables input and
+# nets name the route's database and nets, and input names the result.
+define eco1_check_route
+for check in $(ECO1_CHECKS); do \
+  stem=$(1)_check_$$check; \
+  $(ECO1_BACKEND) run RUN_SCRIPT=$(abspath $(ECO1_INPUTS))/eco/check_route.tcl RUN_LOG_NAME_STEM=$$stem \
+    ARGYLE_CHECK_ODB=$$input \
+    ARGYLE_CHECK_NETS=$$nets \
+    ARGYLE_CHECK_REPORT=$(abspath $(ECO1_REPORTS))/$$stem.rpt \
+    ARGYLE_CHECK_RETRY=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt \
+    ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt || exit 1; \
+  [ -s $(ECO1_REPORTS)/$${stem}_nets.txt ] || break; \
+  [ $$check = $(lastword $(ECO1_CHECKS)) ] && { echo "eco1: markers against held wires after $$check checks"; exit 1; }; \
+  stem=$(1)_pass_$$check; \
+  $(ECO1_BACKEND) run RUN_SCRIPT=$(abspath $(ECO1_INPUTS))/eco/route.tcl RUN_LOG_NAME_STEM=$$stem \
+    ARGYLE_ROUTE_INPUT_ODB=$$input \
+    ARGYLE_ROUTE_RETRY=$(abspath $(ECO1_REPORTS))/$(1)_check_$${check}_nets.txt \
+    ARGYLE_ROUTE_DRC=$(abspath $(ECO1_REPORTS))/$${stem}_drc.rpt \
+    ARGYLE_ROUTE_NETS=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt \
+    ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
+    ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/$$stem.odb || exit 1; \
+  input=$(abspath $(ECO1_RESULTS))/$$stem.odb; \
+  nets=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt; \
+done
+endef
 
 $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)/scan_chains_cts.txt \
                   $(ECO1)/plan.tcl $(call eco1_copies,$(ECO1_FILES))
@@ -126,8 +156,10 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	  ARGYLE_ROUTE_DRC=$(abspath $(ECO1_REPORTS))/8_2_route_drc.rpt \
 	  ARGYLE_ROUTE_NETS=$(abspath $(ECO1_REPORTS))/8_2_route_nets.txt \
 	  ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
-	  ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/8_3_round0.odb || exit 1; \
-	input=$(abspath $(ECO1_RESULTS))/8_3_round0.odb; \
+	  ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/8_2_route.odb || exit 1; \
+	input=$(abspath $(ECO1_RESULTS))/8_2_route.odb; \
+	nets=$(abspath $(ECO1_REPORTS))/8_2_route_nets.txt; \
+	$(call eco1_check_route,8_2); \
 	for round in $(ECO1_ROUNDS); do \
 	  edit=$$([ $$round = $(lastword $(ECO1_ROUNDS)) ] && echo 0 || echo 1); \
 	  $(ECO1_BACKEND) run RUN_SCRIPT=$(abspath $(ECO1_INPUTS))/flow/extract.tcl RUN_LOG_NAME_STEM=8_3_extract_$$round \
@@ -143,11 +175,13 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	    ARGYLE_ECO_DRC=$(abspath $(ECO1_REPORTS))/8_3_repair_drc_$$round.rpt \
 	    ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
 	    ARGYLE_ECO_STATUS=$(abspath $(ECO1_RESULTS))/8_3_round$$round.status || exit 1; \
-	  input=$(abspath $(ECO1_RESULTS))/8_3_round$$round.odb; \
 	  status=$$(cat $(ECO1_RESULTS)/8_3_round$$round.status 2>/dev/null); \
 	  echo "eco1 round $$round: $$status"; \
 	  [ "$$status" = clean ] && break; \
 	  [ "$$status" = edited ] || { echo "eco1 round $$round wrote no status"; exit 1; }; \
+	  input=$(abspath $(ECO1_RESULTS))/8_3_round$$round.odb; \
+	  nets=$(abspath $(ECO1_REPORTS))/8_3_repair_drc_$$round.rpt.nets; \
+	  $(call eco1_check_route,8_3_round$$round); \
 	done; \
 	echo "eco1 stage: $$(( $$(date +%s) - start )) s" | tee $(ECO1_REPORTS)/8_stage_time.txt; \
 	cmp -s $$input $(ECO1)/eco.odb || cp $$input $(ECO1)/eco.odb

@@ -12,6 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ARGYLE_ECO_PLAN)
+source [file dirname [info script]]/incremental_route.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -301,54 +302,12 @@ foreach inst $added {
 # cell's pin leave the router shorts at that pin which it cannot clear
 # (run t1: 37 shorts on M2 after eight iterations, each at a new cell's
 # pin). Those nets are routed again with the ECO's own.
-proc pin_neighbour_nets {cells margin} {
-  global block
-  set bins [dict create]
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
-      set rect [$iterm getBBox]
-      set pin [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
-                    [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
-      dict lappend bins "[expr {[lindex $pin 0] / 2000}],[expr {[lindex $pin 1] / 2000}]" $pin
-    }
-  }
-  set path  [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
-  set paths [odb::new_dbWirePathItr]
-  set nets {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set name [$net getName]
-    set hit 0
-    $paths begin $wire
-    while {!$hit && [$paths getNextPath $path]} {
-      while {!$hit && [$paths getNextShape $shape]} {
-        set box [odb::dbWirePathShape_shape_get $shape]
-        if {[$box isVia] || [[$box getTechLayer] getName] ni {M1 M2}} continue
-        for {set i [expr {([$box xMin] - 2000) / 2000}]} {!$hit && $i <= [$box xMax] / 2000} {incr i} {
-          for {set j [expr {([$box yMin] - 2000) / 2000}]} {!$hit && $j <= [$box yMax] / 2000} {incr j} {
-            if {![dict exists $bins "$i,$j"]} continue
-            foreach pin [dict get $bins "$i,$j"] {
-              lassign $pin x0 y0 x1 y1 pin_net
-              if {$pin_net eq $name} continue
-              if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$hit} { lappend nets $name }
-  }
-  return $nets
+set pins {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] { lappend pins $iterm }
 }
-
 set neighbours 0
-foreach name [pin_neighbour_nets $added 40] {
+foreach name [nets_beside_pins $pins 40] {
   if {[dict exists $touched $name]} continue
   touch [$block findNet $name]
   incr neighbours

@@ -20,9 +20,13 @@
 # net's global-route guides are kept aside meanwhile (the router stops
 # with DRT-0218 on guides of a special net) and restored after, for the
 # next round's incremental global route.
-proc hold_wires {} {
+# A net with a wire in one of the bins keeps it as a routed net, so that
+# the router checks the nets that it routes against it with all its rules
+# and may rip it up.
+proc hold_wires {{bins {}}} {
   global block
   set held {}
+  set kept 0
   set path  [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
   set paths [odb::new_dbWirePathItr]
@@ -30,19 +34,29 @@ proc hold_wires {} {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
+    set boxes {}
+    set near 0
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $shape]} {
         set box [odb::dbWirePathShape_shape_get $shape]
-        if {[$box isVia]} {
-          lassign [$box getViaXY] x y
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getVia] }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
+        lappend boxes $box
+        if {!$near && [dict exists $bins "[expr {[$box xMin] / 2000}],[expr {[$box yMin] / 2000}]"]} { set near 1 }
+      }
+    }
+    if {$near} {
+      incr kept
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
     }
     set guides {}
@@ -55,7 +69,76 @@ proc hold_wires {} {
     $net setSpecial
     lappend held [list $net $wire $guides]
   }
+  if {$kept} { puts "route: $kept nets beside the open nets keep their wires as routed nets" }
   return $held
+}
+
+# The scan enable pin of the SDFH flops has a 1 um M2 shape inside the
+# cell, and the 1.0 route joins it anywhere along that shape, while its
+# access points lie at the ends (response_address[6]_reg/SE: wire at the
+# west end, access point at x = 1.215 um of the cell, the east end). A
+# routed net kept beside the open nets that the router rips up in a worker
+# whose box holds the old joint but no access point stops it with DRT-1231
+# (runs eco1b and f1, third pass). Such nets lose their wires before the
+# route and are routed afresh, at access points.
+proc nets_on_long_m2_pins {bins} {
+  global block
+  set m2_terms [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} continue
+            if {max([$box getDX], [$box getDY]) >= 500} { dict set m2_terms "[$master getName]/[$mterm getName]" 1 }
+          }
+        }
+      }
+    }
+  }
+  set path  [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set paths [odb::new_dbWirePathItr]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    set on_m2 0
+    foreach iterm [$net getITerms] {
+      set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $m2_terms $key]} {
+        set on_m2 1
+        break
+      }
+    }
+    if {!$on_m2} continue
+    $paths begin [$net getWire]
+    set near 0
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[dict exists $bins "[expr {[$box xMin] / 2000}],[expr {[$box yMin] / 2000}]"]} { set near 1 }
+      }
+    }
+    if {$near} { lappend nets [$net getName] }
+  }
+  return $nets
+}
+
+# 2 um bins that the guides of the nets reach, with a bin's margin
+proc guide_bins {names} {
+  global block
+  set bins [dict create]
+  foreach name $names {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {[$box xMin] / 2000 - 1}]} {$i <= [$box xMax] / 2000 + 1} {incr i} {
+        for {set j [expr {[$box yMin] / 2000 - 1}]} {$j <= [$box yMax] / 2000 + 1} {incr j} {
+          dict set bins "$i,$j" 1
+        }
+      }
+    }
+  }
+  return $bins
 }
 
 # The router clears the wires of special nets when it writes its result
@@ -126,10 +209,143 @@ proc read_markers {path} {
   return $markers
 }
 
+# Names of the signal and clock nets whose M1 or M2 wires pass within
+# margin of one of the pins, the pins' own nets excepted
+proc nets_beside_pins {iterms margin} {
+  global block
+  set bins [dict create]
+  foreach iterm $iterms {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+    set rect [$iterm getBBox]
+    set pin [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+                  [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
+    dict lappend bins "[expr {[lindex $pin 0] / 2000}],[expr {[lindex $pin 1] / 2000}]" $pin
+  }
+  set path  [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set paths [odb::new_dbWirePathItr]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    set hit 0
+    $paths begin $wire
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia] || [[$box getTechLayer] getName] ni {M1 M2}} continue
+        for {set i [expr {([$box xMin] - 2000) / 2000}]} {!$hit && $i <= [$box xMax] / 2000} {incr i} {
+          for {set j [expr {([$box yMin] - 2000) / 2000}]} {!$hit && $j <= [$box yMax] / 2000} {incr j} {
+            if {![dict exists $bins "$i,$j"]} continue
+            foreach pin [dict get $bins "$i,$j"] {
+              lassign $pin x0 y0 x1 y1 pin_net
+              if {$pin_net eq $name} continue
+              if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} { lappend nets $name }
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------
+# Rules not checked against held wires
+# ----------------------------------------------------------------------
+
+# The router checks corner spacing and end of line between routed nets but
+# not against special wiring: run eco1a's route ended with no router
+# marker, and sign-off found 115 corner-spacing and 7 end-of-line misses,
+# each between a net that the ECO routed and a held one. The router's own
+# check finds all 122 at their places on eco1a's routed database read back
+# in a new session. Run in the routing session itself, the check missed
+# them, and the next detailed_route stopped with DRT-0053 (run r2), so it
+# runs in a session of its own. Markers of one net alone are left out,
+# since the read-back 1.0 wires carry hundreds of them that neither
+# sign-off nor the kit's deck finds.
+proc nets_against_other_wires {report nets start_cells} {
+  global block
+
+  # Checked over the whole die at once, the check took 30 GB (eco1a's
+  # database at seven threads), so it runs tile by tile, over the tiles
+  # that the routed nets' pins span.
+  set die  [$block getDieArea]
+  set tile 40000
+  set tiles [dict create]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "check: no net $name" }
+    set x0 [$die xMax]
+    set y0 [$die yMax]
+    set x1 [$die xMin]
+    set y1 [$die yMin]
+    foreach iterm [$net getITerms] {
+      set rect [$iterm getBBox]
+      set x0 [expr {min($x0, [$rect xMin])}]
+      set y0 [expr {min($y0, [$rect yMin])}]
+      set x1 [expr {max($x1, [$rect xMax])}]
+      set y1 [expr {max($y1, [$rect yMax])}]
+    }
+    for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+      for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} { dict set tiles "$i $j" 1 }
+    }
+  }
+  set margin 1000
+  set text ""
+  foreach key [lsort [dict keys $tiles]] {
+    lassign $key i j
+    set box [list [expr {max([$die xMin], $i * $tile - $margin)}] [expr {max([$die yMin], $j * $tile - $margin)}] \
+                  [expr {min([$die xMax], ($i + 1) * $tile + $margin)}] [expr {min([$die yMax], ($j + 1) * $tile + $margin)}]]
+    drt::check_drc -box $box -output_file $report.tile
+    set file [open $report.tile]
+    append text [read $file]
+    close $file
+  }
+  file delete $report.tile
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  puts "check: [dict size $tiles] tiles of [expr {$tile / 1000}] um"
+
+  set checked [dict create]
+  foreach name $nets { dict set checked $name 1 }
+  set retry {}
+  set count 0
+  foreach marker [read_markers $report] {
+    lassign $marker type box sources
+    set own 0
+    set names {}
+    foreach source $sources {
+      if {[string match "net:*" $source]} {
+        set name [string range $source 4 end]
+        lappend names $name
+        if {[dict exists $checked $name]} { set own 1 }
+      }
+      if {[string match "inst:*" $source] && ![dict exists $start_cells [string range $source 5 end]]} { set own 1 }
+    }
+    if {!$own || [llength $sources] < 2} continue
+    incr count
+    lappend retry {*}$names
+  }
+  set retry [lsort -unique $retry]
+  puts "check: [llength $nets] routed nets, $count markers against other wires on [llength $retry] nets"
+  return $retry
+}
+
+# ----------------------------------------------------------------------
+# Route of the open nets
+# ----------------------------------------------------------------------
+
 # Routes every signal and clock net that has no wires and returns the
 # names of all nets that the route touched. start_cells is a dict whose
 # keys are the cells of the start database.
-proc route_open_nets {drc_report start_cells} {
+proc route_open_nets {drc_report start_cells {keep_near 0}} {
   global block
   set open_nets {}
   foreach net [$block getNets] {
@@ -150,25 +366,48 @@ proc route_open_nets {drc_report start_cells} {
   set routed [dict create]
   foreach name $open_nets { dict set routed $name 1 }
 
-  # A net of a new marker loses its wires and is routed again, with any
-  # net that the router names in a DRT-1231 stop.
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set bins {}
+  if {$keep_near} {
+    set bins [guide_bins $open_nets]
+    set fresh [nets_on_long_m2_pins $bins]
+    set unguided 0
+    foreach name $fresh {
+      set net [$block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+      dict set routed $name 1
+      if {[llength [$net getGuides]] == 0} { incr unguided }
+    }
+    puts "route: [llength $fresh] nets beside the open nets reach a long M2 pin shape and are routed afresh"
+    if {$unguided} { global_route }
+  }
+
+  # A net of a new marker loses its wires and is routed again, with the
+  # nets at any pin that the router names in a DRT-1231 stop.
+  set attempts 3
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     clear_access_points
-    set held [hold_wires]
+    set held [hold_wires $bins]
     puts "route: attempt $attempt, [llength $held] nets held as special wiring"
-    set failed [catch {detailed_route {*}$arguments} message]
+    set log [file rootname $drc_report]_attempt$attempt.log
+    set failed [catch {tee -file $log [list detailed_route {*}$arguments]} message]
     release_wires $held
+    set retry {}
     if {$failed} {
-      if {![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
+      # The router's message to Tcl holds only the code, so the pin is
+      # read from its log.
+      set file [open $log]
+      set text [read $file]
+      close $file
+      if {![regexp {DRT-1231\]? Pin (\S+) does not have access point} $text -> pin]} { error $message }
       puts "route: attempt $attempt stopped, $pin has no access point"
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set retry {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend retry $net }
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { error "route: no pin $pin" }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend retry [$net getName] }
       }
+      lappend retry {*}[nets_beside_pins [list $iterm] 100]
     } else {
-      set retry {}
       set new_markers 0
       foreach marker [read_markers $drc_report] {
         lassign $marker type box sources
@@ -180,24 +419,25 @@ proc route_open_nets {drc_report start_cells} {
         if {!$own} continue
         incr new_markers
         foreach source $sources {
-          if {![string match "net:*" $source]} continue
-          set net [$block findNet [string range $source 4 end]]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend retry $net }
+          if {[string match "net:*" $source]} { lappend retry [string range $source 4 end] }
         }
       }
-      puts "route: attempt $attempt left $new_markers new markers on [llength [lsort -unique $retry]] nets"
+      puts "route: attempt $attempt left $new_markers new markers"
       if {$new_markers == 0} break
     }
+
     # A released net's stored guides are those of the 1.0 route, which the
     # router rejects (DRT-0218, run t2), so every net is routed globally
     # again; the held nets keep their wires.
-    foreach net [lsort -unique $retry] {
-      dict set routed [$net getName] 1
+    foreach name [lsort -unique $retry] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set routed $name 1
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route
   }
-  if {$attempt > 3} { error "route: new markers left after three attempts ($drc_report)" }
+  if {$attempt > $attempts} { error "route: markers left after $attempts attempts ($drc_report)" }
   puts "route: [dict size $routed] nets routed"
 
   return [lsort [dict keys $routed]]

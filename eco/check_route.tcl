@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# check_route.tcl
+# Router's check of the ECO's wires against held ones
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source [file dirname [info script]]/incremental_route.tcl
+read_db $::env(ARGYLE_CHECK_ODB)
+
+set block [ord::get_db_block]
+
+set start_cells [dict create]
+set file [open $::env(ARGYLE_START_CELLS)]
+while {[gets $file name] >= 0} { dict set start_cells $name 1 }
+close $file
+
+set file [open $::env(ARGYLE_CHECK_NETS)]
+set nets [split [string trim [read $file]] "\n"]
+close $file
+
+set retry [nets_against_other_wires $::env(ARGYLE_CHECK_REPORT) $nets $start_cells]
+set file [open $::env(ARGYLE_CHECK_RETRY) w]
+puts -nonewline $file [join $retry "\n"]
+close $file
