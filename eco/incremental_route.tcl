@@ -39,25 +39,26 @@ proc hold_wires {{bins {}}} {
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $shape]} {
+        # The shape is the iterator's own and changes with each step, so
+        # its values are copied.
         set box [odb::dbWirePathShape_shape_get $shape]
-        lappend boxes $box
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getVia] }
+          lappend boxes [list $via {*}[$box getViaXY]]
+        } else {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
         if {!$near && [dict exists $bins "[expr {[$box xMin] / 2000}],[expr {[$box yMin] / 2000}]"]} { set near 1 }
       }
     }
-    if {$near} {
+    if {$near && ![on_m2_pin $net]} {
       incr kept
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach box $boxes {
-      if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
+      odb::dbSBox_create $swire {*}$box NONE
     }
     set guides {}
     foreach guide [$net getGuides] {
@@ -75,53 +76,35 @@ proc hold_wires {{bins {}}} {
 
 # The scan enable pin of the SDFH flops has a 1 um M2 shape inside the
 # cell, and the 1.0 route joins it anywhere along that shape, while its
-# access points lie at the ends (response_address[6]_reg/SE: wire at the
+# access points lie at its ends (response_address[6]_reg/SE: wire at the
 # west end, access point at x = 1.215 um of the cell, the east end). A
-# routed net kept beside the open nets that the router rips up in a worker
-# whose box holds the old joint but no access point stops it with DRT-1231
-# (runs eco1b and f1, third pass). Such nets lose their wires before the
-# route and are routed afresh, at access points.
-proc nets_on_long_m2_pins {bins} {
-  global block
-  set m2_terms [dict create]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-          foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} continue
-            if {max([$box getDX], [$box getDY]) >= 500} { dict set m2_terms "[$master getName]/[$mterm getName]" 1 }
+# routed net that the router rips up in a worker whose box holds the old
+# joint but no access point stops it with DRT-1231 (runs eco1b and f1,
+# third pass; and trial p2b on the D pin of u_link_ctrl.base_slot[1]_reg,
+# whose M2 shape is 0.15 um long). A net that reaches a pin with an M2
+# shape is therefore held, never kept as a routed net.
+proc on_m2_pin {net} {
+  global m2_terms
+  if {![info exists m2_terms]} {
+    set m2_terms [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        foreach mterm [$master getMTerms] {
+          foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+              if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+                dict set m2_terms "[$master getName]/[$mterm getName]" 1
+              }
+            }
           }
         }
       }
     }
   }
-  set path  [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
-  set paths [odb::new_dbWirePathItr]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    set on_m2 0
-    foreach iterm [$net getITerms] {
-      set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-      if {[dict exists $m2_terms $key]} {
-        set on_m2 1
-        break
-      }
-    }
-    if {!$on_m2} continue
-    $paths begin [$net getWire]
-    set near 0
-    while {!$near && [$paths getNextPath $path]} {
-      while {!$near && [$paths getNextShape $shape]} {
-        set box [odb::dbWirePathShape_shape_get $shape]
-        if {[dict exists $bins "[expr {[$box xMin] / 2000}],[expr {[$box yMin] / 2000}]"]} { set near 1 }
-      }
-    }
-    if {$near} { lappend nets [$net getName] }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $m2_terms "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"]} { return 1 }
   }
-  return $nets
+  return 0
 }
 
 # 2 um bins that the guides of the nets reach, with a bin's margin
@@ -367,19 +350,7 @@ proc route_open_nets {drc_report start_cells {keep_near 0}} {
   foreach name $open_nets { dict set routed $name 1 }
 
   set bins {}
-  if {$keep_near} {
-    set bins [guide_bins $open_nets]
-    set fresh [nets_on_long_m2_pins $bins]
-    set unguided 0
-    foreach name $fresh {
-      set net [$block findNet $name]
-      odb::dbWire_destroy [$net getWire]
-      dict set routed $name 1
-      if {[llength [$net getGuides]] == 0} { incr unguided }
-    }
-    puts "route: [llength $fresh] nets beside the open nets reach a long M2 pin shape and are routed afresh"
-    if {$unguided} { global_route }
-  }
+  if {$keep_near} { set bins [guide_bins $open_nets] }
 
   # A net of a new marker loses its wires and is routed again, with the
   # nets at any pin that the router names in a DRT-1231 stop.
