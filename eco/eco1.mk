@@ -101,7 +101,7 @@ $(ECO1)/plan.tcl: $(ECO1)/plan.done ;
 eco1: $(ECO1)/eco.odb
 
 ECO1_ROUNDS := 1 2 3
-ECO1_CHECKS := 1 2 3 4
+ECO1_CHECKS := 1 2 3 4 5 6 7 8
 ECO1_FILES  := flow/backend.mk flow/config.mk flow/outline.mk flow/extract.tcl flow/clock_report.tcl \
                constraints/func.sdc constraints/shift.sdc \
                eco/functional_eco.tcl eco/route.tcl eco/check_route.tcl eco/incremental_route.tcl \
@@ -181,7 +181,7 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	  [ "$$status" = edited ] || { echo "eco1 round $$round wrote no status"; exit 1; }; \
 	  input=$(abspath $(ECO1_RESULTS))/8_3_round$$round.odb; \
 	  nets=$(abspath $(ECO1_REPORTS))/8_3_repair_drc_$$round.rpt.nets; \
-	  $(call eco1_check_route,8_3_round$$round); \
+	  $(call eco1_check_route,8_3_round$${round}); \
 	done; \
 	echo "eco1 stage: $$(( $$(date +%s) - start )) s" | tee $(ECO1_REPORTS)/8_stage_time.txt; \
 	cmp -s $$input $(ECO1)/eco.odb || cp $$input $(ECO1)/eco.odb
