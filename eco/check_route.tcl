@@ -19,7 +19,14 @@ set file [open $::env(ARGYLE_CHECK_NETS)]
 set nets [split [string trim [read $file]] "\n"]
 close $file
 
-set retry [nets_against_other_wires $::env(ARGYLE_CHECK_REPORT) $nets $start_cells]
+set previous {}
+if {[file exists $::env(ARGYLE_CHECK_PREVIOUS)]} {
+  set file [open $::env(ARGYLE_CHECK_PREVIOUS)]
+  set previous [split [string trim [read $file]] "\n"]
+  close $file
+}
+
+set retry [nets_against_other_wires $::env(ARGYLE_CHECK_REPORT) $nets $start_cells $previous]
 set file [open $::env(ARGYLE_CHECK_RETRY) w]
 puts -nonewline $file [join $retry "\n"]
 close $file

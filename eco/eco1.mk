@@ -101,7 +101,7 @@ $(ECO1)/plan.tcl: $(ECO1)/plan.done ;
 eco1: $(ECO1)/eco.odb
 
 ECO1_ROUNDS := 1 2 3
-ECO1_CHECKS := 1 2 3 4 5 6 7 8
+ECO1_CHECKS := 1 2 3 4 5 6 7 8 9 10
 ECO1_FILES  := flow/backend.mk flow/config.mk flow/outline.mk flow/extract.tcl flow/clock_report.tcl \
                constraints/func.sdc constraints/shift.sdc \
                eco/functional_eco.tcl eco/route.tcl eco/check_route.tcl eco/incremental_route.tcl \
@@ -123,6 +123,7 @@ for check in $(ECO1_CHECKS); do \
     ARGYLE_CHECK_NETS=$$nets \
     ARGYLE_CHECK_REPORT=$(abspath $(ECO1_REPORTS))/$$stem.rpt \
     ARGYLE_CHECK_RETRY=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt \
+    ARGYLE_CHECK_PREVIOUS=$(abspath $(ECO1_REPORTS))/$(1)_check_$$((check - 1))_nets.txt \
     ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt || exit 1; \
   [ -s $(ECO1_REPORTS)/$${stem}_nets.txt ] || break; \
   [ $$check = $(lastword $(ECO1_CHECKS)) ] && { echo "eco1: markers against held wires after $$check checks"; exit 1; }; \

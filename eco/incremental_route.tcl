@@ -192,17 +192,14 @@ proc read_markers {path} {
   return $markers
 }
 
-# Names of the signal and clock nets whose M1 or M2 wires pass within
-# margin of one of the pins, the pins' own nets excepted
-proc nets_beside_pins {iterms margin} {
+# Names of the signal and clock nets whose wires on the layers pass through
+# one of the rectangles, each given as {x0 y0 x1 y1 net} with its own net
+# excepted
+proc nets_near_rects {rects layers} {
   global block
   set bins [dict create]
-  foreach iterm $iterms {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
-    set rect [$iterm getBBox]
-    set pin [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
-                  [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
-    dict lappend bins "[expr {[lindex $pin 0] / 2000}],[expr {[lindex $pin 1] / 2000}]" $pin
+  foreach rect $rects {
+    dict lappend bins "[expr {[lindex $rect 0] / 2000}],[expr {[lindex $rect 1] / 2000}]" $rect
   }
   set path  [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
@@ -217,13 +214,13 @@ proc nets_beside_pins {iterms margin} {
     while {!$hit && [$paths getNextPath $path]} {
       while {!$hit && [$paths getNextShape $shape]} {
         set box [odb::dbWirePathShape_shape_get $shape]
-        if {[$box isVia] || [[$box getTechLayer] getName] ni {M1 M2}} continue
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} continue
         for {set i [expr {([$box xMin] - 2000) / 2000}]} {!$hit && $i <= [$box xMax] / 2000} {incr i} {
           for {set j [expr {([$box yMin] - 2000) / 2000}]} {!$hit && $j <= [$box yMax] / 2000} {incr j} {
             if {![dict exists $bins "$i,$j"]} continue
-            foreach pin [dict get $bins "$i,$j"] {
-              lassign $pin x0 y0 x1 y1 pin_net
-              if {$pin_net eq $name} continue
+            foreach rect [dict get $bins "$i,$j"] {
+              lassign $rect x0 y0 x1 y1 own
+              if {$own eq $name} continue
               if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
                 set hit 1
                 break
@@ -236,6 +233,18 @@ proc nets_beside_pins {iterms margin} {
     if {$hit} { lappend nets $name }
   }
   return $nets
+}
+
+# Nets whose M1 or M2 wires pass within margin of one of the pins
+proc nets_beside_pins {iterms margin} {
+  set rects {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+    set rect [$iterm getBBox]
+    lappend rects [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+                        [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
+  }
+  return [nets_near_rects $rects {M1 M2}]
 }
 
 # ----------------------------------------------------------------------
@@ -252,7 +261,7 @@ proc nets_beside_pins {iterms margin} {
 # runs in a session of its own. Markers of one net alone are left out,
 # since the read-back 1.0 wires carry hundreds of them that neither
 # sign-off nor the kit's deck finds.
-proc nets_against_other_wires {report nets start_cells} {
+proc nets_against_other_wires {report nets start_cells previous} {
   global block
 
   # Checked over the whole die at once, the check took 30 GB (eco1a's
@@ -299,6 +308,8 @@ proc nets_against_other_wires {report nets start_cells} {
   set checked [dict create]
   foreach name $nets { dict set checked $name 1 }
   set retry {}
+  set rects {}
+  set beside 200
   set count 0
   foreach marker [read_markers $report] {
     lassign $marker type box sources
@@ -315,9 +326,26 @@ proc nets_against_other_wires {report nets start_cells} {
     if {!$own || [llength $sources] < 2} continue
     incr count
     lappend retry {*}$names
+    if {[regexp {\(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $box -> bx0 by0 bx1 by1]} {
+      lappend rects [list [expr {round($bx0 * 1000) - $beside}] [expr {round($by0 * 1000) - $beside}] \
+                          [expr {round($bx1 * 1000) + $beside}] [expr {round($by1 * 1000) + $beside}] ""]
+    }
   }
   set retry [lsort -unique $retry]
   puts "check: [llength $nets] routed nets, $count markers against other wires on [llength $retry] nets"
+
+  # The router reroutes the same nets alike, so a marker that the last pass
+  # left on the same nets comes back (run eco1d, checks 5 to 7: one corner
+  # of two VIA23 enclosures on M3, 18 by 8 nm apart, which the router does
+  # not report). The nets beside such markers go back with them.
+  set repeated [expr {[llength $retry] > 0}]
+  foreach name $retry {
+    if {$name ni $previous} { set repeated 0 }
+  }
+  if {$repeated} {
+    set retry [lsort -unique [concat $retry [nets_near_rects $rects {M1 M2 M3 M4 M5}]]]
+    puts "check: the markers repeat the last check's, [llength $retry] nets with those beside them"
+  }
   return $retry
 }
 
