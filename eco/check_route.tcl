@@ -15,9 +15,13 @@ set file [open $::env(ARGYLE_START_CELLS)]
 while {[gets $file name] >= 0} { dict set start_cells $name 1 }
 close $file
 
-set file [open $::env(ARGYLE_CHECK_NETS)]
-set nets [split [string trim [read $file]] "\n"]
-close $file
+# Every net whose wires differ from the start database is judged, as
+# sign-off judges them: a pass that keeps nets as routed nets lets the
+# router reroute some of them too (run eco1d: sign-off found 121 misses,
+# mostly on kept nets, after a check that judged only the pass's own nets
+# found none).
+set nets [nets_changed_from $::env(ARGYLE_START_ODB)]
+puts "check: [llength $nets] nets differ from the start database"
 
 set previous {}
 if {[file exists $::env(ARGYLE_CHECK_PREVIOUS)]} {

@@ -112,15 +112,15 @@ $(FLOW_BUILD)/routed.sdc: $(FLOW_BUILD)/route.done ;
 $(FLOW_BUILD)/scan_chains_cts.txt: $(FLOW_BUILD)/cts.done ;
 
 # After each route, the router's check runs on the written database in a
-# session of its own, and the nets of its markers against held wires are
-# routed again, until a check finds none. The shell variables input and
-# nets name the route's database and nets, and input names the result.
+# session of its own, and the nets of its markers against other wires are
+# routed again, until a check finds none. The shell variable input names
+# the route's database, and then the result.
 define eco1_check_route
 for check in $(ECO1_CHECKS); do \
   stem=$(1)_check_$$check; \
   $(ECO1_BACKEND) run RUN_SCRIPT=$(abspath $(ECO1_INPUTS))/eco/check_route.tcl RUN_LOG_NAME_STEM=$$stem \
     ARGYLE_CHECK_ODB=$$input \
-    ARGYLE_CHECK_NETS=$$nets \
+    ARGYLE_START_ODB=$(abspath $(FLOW_BUILD))/final.odb \
     ARGYLE_CHECK_REPORT=$(abspath $(ECO1_REPORTS))/$$stem.rpt \
     ARGYLE_CHECK_RETRY=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt \
     ARGYLE_CHECK_PREVIOUS=$(abspath $(ECO1_REPORTS))/$(1)_check_$$((check - 1))_nets.txt \
@@ -136,7 +136,6 @@ for check in $(ECO1_CHECKS); do \
     ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
     ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/$$stem.odb || exit 1; \
   input=$(abspath $(ECO1_RESULTS))/$$stem.odb; \
-  nets=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt; \
 done
 endef
 
@@ -159,7 +158,6 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	  ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
 	  ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/8_2_route.odb || exit 1; \
 	input=$(abspath $(ECO1_RESULTS))/8_2_route.odb; \
-	nets=$(abspath $(ECO1_REPORTS))/8_2_route_nets.txt; \
 	$(call eco1_check_route,8_2); \
 	for round in $(ECO1_ROUNDS); do \
 	  edit=$$([ $$round = $(lastword $(ECO1_ROUNDS)) ] && echo 0 || echo 1); \
@@ -181,7 +179,6 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	  [ "$$status" = clean ] && break; \
 	  [ "$$status" = edited ] || { echo "eco1 round $$round wrote no status"; exit 1; }; \
 	  input=$(abspath $(ECO1_RESULTS))/8_3_round$$round.odb; \
-	  nets=$(abspath $(ECO1_REPORTS))/8_3_repair_drc_$$round.rpt.nets; \
 	  $(call eco1_check_route,8_3_round$${round}); \
 	done; \
 	echo "eco1 stage: $$(( $$(date +%s) - start )) s" | tee $(ECO1_REPORTS)/8_stage_time.txt; \

@@ -247,6 +247,47 @@ proc nets_beside_pins {iterms margin} {
   return [nets_near_rects $rects {M1 M2}]
 }
 
+# Shape count and coordinate sum of a net's wire
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return none }
+  set path  [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set paths [odb::new_dbWirePathItr]
+  set count 0
+  set sum 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      incr count
+      incr sum [expr {[$box xMin] + 3 * [$box yMin] + 5 * [$box xMax] + 7 * [$box yMax]}]
+    }
+  }
+  return "$count $sum"
+}
+
+# Names of the signal and clock nets whose wires differ from those of the
+# same net in the start database, new nets included
+proc nets_changed_from {start_odb} {
+  global block
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_odb
+  set start_block [[$start_db getChip] getBlock]
+  set start [dict create]
+  foreach net [$start_block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} { dict set start [$net getName] [wire_signature $net] }
+  }
+  odb::dbDatabase_destroy $start_db
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $start $name] || [dict get $start $name] ne [wire_signature $net]} { lappend changed $name }
+  }
+  return $changed
+}
+
 # ----------------------------------------------------------------------
 # Rules not checked against held wires
 # ----------------------------------------------------------------------
