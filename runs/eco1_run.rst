@@ -10,26 +10,41 @@ ECO 1 run on the routed 1.0 database
 1. Run
 ------
 
-Runs eco1a and eco1b add the REPLAY_TIMEOUTS counter (register 0x0B) to
-the routed database of release 1.0. Both were built in a clone of commit 9025c5f with an
-empty HOME and eight threads. The clone first rebuilt release 1.0 from
-committed files by ``make final`` and signed it off by ``make signoff-1.0``,
-which ended::
+Runs eco1a to eco1d add the REPLAY_TIMEOUTS counter (register 0x0B) to
+the routed database of release 1.0. All were built in one clone of commit
+9025c5f with an empty HOME and eight threads. The clone first rebuilt
+release 1.0 from committed files by ``make final`` and signed it off by
+``make signoff-1.0``, which ended::
 
    SIGNOFF PASS argyle_ser: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 with the record check passing against runs/signoff.csv and the project's
 own scripts giving fin2's figures to the last digit (setup +71.4 ps, hold
 +4.6 ps, Gray buses 158.1 and 53.5 ps, clock trees 36.8 and 258.9 ps, NAK
-53.4 ns, 16 chains of 10,227 flops). The ECO stages then ran by ``make
-eco1-final``, and the ECO was signed off by ``make eco1-signoff``. The
-clone was fast-forwarded between ECO attempts as the stage scripts were
-corrected (section 3); the 1.0 stages did not rerun, since none of their
-inputs changed. Run eco1a, with the ECO scripts of commit b9b2a14 (those
-of the release commit), held every untouched net while the router ran,
-and its sign-off failed on corner spacing (section 3). Trial eco1b kept
-the nets beside the open ones as routed nets and stopped in the router's
-third pass. The release is eco1a's database.
+53.4 ns, 16 chains of 10,227 flops). The clone was fast-forwarded between
+ECO attempts as the stage scripts were corrected (section 3); the 1.0
+stages did not rerun, since none of their inputs changed. The clone lies
+away from the lock, so sign-off's lock check had nothing to compare.
+
+Run eco1a (scripts of commit b9b2a14) held every untouched net while the
+router ran, and its sign-off failed on corner spacing. Trial eco1b kept the
+nets beside the open ones as routed nets and stopped in the router's third
+pass. Run eco1c (commit 4ed8a31) added the router's check after each route
+and passes that route the nets of its markers again, with a fault in the
+hold that its first check found. Run eco1d (commit d30a2be) ran ``make
+eco1``, whose recipe then allowed four checks. The fourth check still found
+5 markers and the stage failed, as it should. The recipe now allows ten
+checks, and the checks and passes from the fourth on, and the rounds after
+them, were run by hand with the recipe's commands, from the third pass's
+database. From the seventh check on they ran with the scripts of commit
+ed5b927, which add the rule for repeated markers (section 3). The
+database was then passed to ``make eco1-final`` with the stage's stamp set
+by hand. No single ``make eco1`` takes that path: the recipe of commit
+ed5b927 applies the rule for repeated markers at the fifth check already,
+so its passes from the fifth on differ from eco1d's. Commit 7cd2c69 then
+changed what the checks judge (section 3). A ``make eco1`` of the release
+commit was not run to its end. Neither eco1a nor eco1d signs off; eco1a has
+the better figures (section 5).
 
 2. Edit
 -------
@@ -76,8 +91,9 @@ no edit touched (1.0's trials, runs/eco_routing.rst) or crashed while
 writing the points back (a held-route trial, SIGSEGV in
 ``io::Writer::updateDbAccessPoints``). The route now clears the catalog of
 every cell before it runs, so that pin access is computed afresh (3.5
-minutes at six threads). No shape changes. Neither DRT-1231 nor the crash
-came back in the runs after.
+minutes at six threads). No shape changes. The crash came back once in a
+pass that kept the first route's points, and DRT-1231 on pins whose old
+joint lies away from their access points (below).
 
 Markers of the signed-off wires. Read back in a new session, the router's
 own check finds about 700 markers on the signed-off 1.0 wires (end-of-line
@@ -130,15 +146,16 @@ it sampled, each between a net that the ECO routed and a held one::
    fail rules/Corner_Spacing/M3: 72 in .../routing/violations.txt: _00022_ and _00026_ at 154.359 42.901 um, ...
    fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (155.26, 79.24) ...
 
-The router checks those rules between routed nets but not against special
-wiring, so it reported none of them. In run eco1b every net with a wire in
+The router does not report those rules against special wiring, so it
+reported none of them. In run eco1b every net with a wire in
 a 2 um bin that an open net's guides reach, or in a bin beside one, keeps
 its wire as a routed net (14,802 nets), and only the 39,049 nets away from
 the open nets are held. The router then checks and repairs the ECO's
 region with its full rules, and rips up there whatever it finds, the
 markers of the read-back 1.0 wires included.
 
-The layout of eco1a is in runs/eco1a_final.png. The table below gives the
+The layouts of eco1a and eco1d are in runs/eco1a_final.png and
+runs/eco1d_final.png. The table below gives the
 router's passes of trial t1 (every untouched net
 held, before the pin-neighbour nets were added), run eco1a and run eco1b.
 
@@ -171,7 +188,120 @@ stopped on the same pin as eco1b::
 
 Both stops, and those of 1.0's trials (runs/eco_routing.rst), are on the
 scan enable pin of an SDFH flop in a region where the router rips up
-routed nets. Why that pin loses its access was not traced.
+routed nets. The cause is traced below.
+
+The router's own check. Read back in a session of its own, eco1a's routed
+database gives 822 markers in the router's check (``drt::check_drc``). Of
+them, 122 lie between a net that the ECO routed and another wire, and these
+are sign-off's 122 routing misses, each at its place. The other 700 are
+markers of one net alone and markers between read-back 1.0 wires, which
+sign-off does not report. The ECO stage now runs that check after each
+route in a session of its own (eco/check_route.tcl) and routes the nets of
+its markers again in a pass, until a check finds none (eco/eco1.mk, at most
+ten checks). Run in the routing session itself, right after the router, the
+check found 3 such markers where the read-back database gave 138, and the
+next detailed route in that session stopped (trial r2)::
+
+   [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+
+Over the routed nets' whole extent the check was killed by the kernel at
+30 GB (trial p1, beside a 1.0 route of 21 GB). It therefore runs in tiles of
+40 um over the tiles that the routed nets' pins span, 13 tiles in 3.2
+minutes and about 10 GB at eight threads after the first route.
+
+Passes with every other net held. Trial p2 routed the 217 nets of the
+markers on eco1a's database again with every other net held, as the first
+route does. The router ended clean, and the check then found 99 markers on
+145 nets, against 138 on 217 before. Held wires hide corner spacing in a
+pass as in the first route, so a pass keeps the nets beside the ones that
+it routes as routed nets, as eco1b did. A pass also computes the access
+points afresh. With those that the first route wrote, the router crashed
+writing them back (SIGSEGV in ``io::Writer::updateDbAccessPoints``, first
+try of p2).
+
+Joints away from access points. The pin that eco1b and f1 named,
+``response_address[6]_reg/SE``, is the scan enable of an SDFH flop, whose
+cell has a 1.018 um M2 shape on that pin. The 1.0 wire of its net (net5711)
+joins that shape at its west end (x = 144.769 to 144.780 um), while the
+pin's access point lies at the east end (x = 145.773 um), both in the 1.0
+database and after the access points are computed afresh. The router's
+worker takes a pin's access points only inside its own route box, and stops
+with DRT-1231 when none is left (``FlexDRWorker::initNet_term_helper``). A
+kept net that a worker rips up, with the old joint inside its box and the
+access point outside it, stops the router so. Trial p2b stopped the same
+way on the D pin of ``u_link_ctrl.base_slot[1]_reg``, whose M2 shape is
+0.152 um long, and its retry, which read the pin from the router's log and
+released the nets at it, went on. Of the library's cells, only the D and SE
+pins of the scan flops and a few inputs of others (NAND3x2, NOR3x2, FAx1,
+the clock gates) have an M2 shape. A net on such a pin is now always held
+and never kept as a routed net, so the router never rips up a joint away
+from an access point. Where a check's marker names such a net, the pass
+removes its wire and routes it afresh, to an access point.
+
+Held wires copied by value. The first run with kept nets, eco1c, found
+6,400 markers in its first check, 4,546 of them shorts, where eco1a had
+138. The wire iterator returns its own shape object, which changes at each
+step, and the rewritten hold had kept that object instead of its values, so
+every held net was held by its last shape alone (trial p2b ran with that
+fault too). The hold now copies each shape's layer and coordinates. The
+check failed that run, as it should.
+
+A corner that the router does not report. In run eco1d the checks found
+138, 31, 17, 5 and 1 markers after the first route and passes 1 to 4, and
+the same single marker after passes 5 and 6, between two nets that both
+passes routed::
+
+   violation type: Corner Spacing
+           srcs: net:net5389 net:_30633_
+           bbox = (147.6180, 50.0810) - (147.6360, 50.0890) on Layer M3
+
+The two nets end in VIA23 cuts on neighbouring M2 and M3 tracks, and the
+M3 enclosures of the cuts stand 18 nm apart in x and 8 nm in y, 19.7 nm
+corner to corner against the rule's 20 nm. The router reported no marker
+there in either pass and routed the two nets alike each time. A check whose
+markers name only nets that the check before named now sends back the nets
+beside those markers as well (15 nets). The pass after that left 2 markers
+on 4 other nets, and the next check found none.
+
+What sign-off found after the passes. The ninth check of eco1d judged the
+4 nets of the last pass and found no marker, but sign-off failed eco1d's
+routing on 121 misses (9 corner-spacing on M2, 102 on M3 and 2 on M4, 6
+end-of-line keep-out and 2 end-of-line spacing on M3 and M4), the DRC deck
+found 28 corner-to-corner misses in its windows, and sign-off counted 2,365
+nets rerouted against the goal of 2,000 (eco1a: 1,765). The kept nets are
+the cause. A net kept along the guides of a long net that a pass routes may
+be rerouted by the router, which rips up the read-back 1.0 markers near it,
+and a check that judges only the pass's own nets does not see the result.
+All 121 misses lie at markers of the router's check on eco1d's database.
+Judging every net whose wires differ from the 1.0 database (1,622 nets),
+the check counts 59 of them, between a changed net and another wire. The
+other 62 lie between two nets whose wires are those of 1.0, such as::
+
+   violation type: Corner Spacing
+           srcs: net:_00279_ net:u_replay_buffer.g_bank\[7\].u_sram.read_data\[31\]
+           bbox = (120.8700, 68.7110) - (120.8880, 68.7140) on Layer M3
+
+which eco1a's database has as well, while eco1a's sign-off did not report
+it. Sign-off thus judges markers of the 1.0 wires too where the ECO's
+changes reach them; how it bounds that region was not looked into. The
+checks now judge every net that differs from the 1.0 database (commit
+7cd2c69, run on eco1d's database only). A pass that keeps nets must also
+keep them nearer to the markers, so that it reroutes fewer nets; that was
+not tried.
+
+The table below gives the router's passes of the runs and trials of this
+work.
+
+=======  =====================================  ======================================  ===========================
+Run      Nets routed                            Markers of the check after each route   Outcome
+=======  =====================================  ======================================  ===========================
+r2       1,381, every other net held            3 in the routing session                DRT-0053 in the next route
+p2       217 of eco1a's check, others held      99 on 145 nets                          no convergence
+p2b      217, 13,090 kept (faulty hold)         none, stopped                           DRT-1231 on a D pin, retry
+eco1c    1,381 (faulty hold)                    6,400 on 2,639 nets                     stopped by hand
+eco1d    1,381, then 217, 42, 22, 6, 2, 2,      138, 31, 17, 5, 1, 1, 1, 2, 0           clean after the ninth check
+         15 and 4 in passes 1 to 8
+=======  =====================================  ======================================  ===========================
 
 4. Rounds on extracted parasitics
 ---------------------------------
@@ -186,6 +316,18 @@ marker. Round 2 found no miss, and the stage ended::
    eco1: round 2, setup 79.9 ps, hold 5.1 ps, 0 slew and 0 capacitance misses
    eco1 stage: 860 s
 
+In run eco1d the edit repaired the new nets as in eco1a (710 cells added
+in all), and after the route's checks round 1 found no miss::
+
+   eco1: round 1, setup 79.4 ps, hold 2.4 ps, 0 slew and 0 capacitance misses
+
+The ECO stage of eco1d took about 100 minutes of sessions on eight threads,
+most of them in the passes (18, 15, 10, 10, 7, 8 and 6 minutes) and the
+checks (3.2 minutes after the first route, under a minute after the small
+passes). That excludes a pass that the committed rule skips and the time
+between the make run and the hand continuation (113 minutes from the edit to
+the end of round 1). The goal of 30 minutes is missed.
+
 The edit itself had repaired the new nets on global-route parasitics with
 the start cells and untouched nets held (4 slew buffers and 11 hold
 buffers). Its own timing read hold -25.5 ps on paths of the 1.0 database
@@ -194,8 +336,20 @@ that the extraction of round 1 put at +4.2 ps or more.
 5. Results
 ----------
 
-Sign-off of eco1a (``make eco1-signoff``) passed 26 checks and failed
-three::
+Sign-off of eco1d (``make eco1-signoff SIGNOFF_ARGS=--record``) passed
+25 checks and failed three::
+
+   SIGNOFF FAIL argyle_ser_eco1 (not signed off): 25 passed; failed: routing, drc, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Routing and DRC failed on the misses of section 3, and goals on 2,365 nets
+rerouted. Every other check passed, gate simulation (24 of 24) among them.
+The hand-off views built from eco1d's final database (``make eco1-views``)
+passed ``make eco1-check-views``, with every view slack within 0.05 ps of
+the sign-off's and the timing model's port slacks within 2.8 ps for setup
+and 19.9 ps for hold.
+The record that the run wrote into runs/signoff.csv was not committed,
+since the run failed. Sign-off of eco1a (``make eco1-signoff``) passed 26
+checks and failed three::
 
    SIGNOFF FAIL argyle_ser_eco1 (not signed off): 26 passed; failed: routing, drc, record; not applicable: lock, antenna, rebuilt, levels, faults
 
@@ -225,25 +379,26 @@ The views were made with the flow's view targets on eco1a's database
 (``make views VIEWS=build/eco1/views ...``), since the ECO's input copies
 were newer than its stamps after trial eco1b and make would have rebuilt
 the ECO first. The table below
-compares the sign-off figures of the 1.0 rebuild and of eco1a.
+compares the sign-off figures of the 1.0 rebuild, of eco1a and of eco1d.
 
-==========================================  ================  ================
-Figure (sign-off)                           1.0 rebuild       eco1a
-==========================================  ================  ================
-Setup, func, SS / FF (ps)                   +71.4 / +315.7    +79.9 / +315.8
-Setup, shift, SS / FF (ps)                  +318.5 / +408.5   +318.5 / +408.5
-Hold, func, SS / FF (ps)                    +13.7 / +4.6      +13.7 / +5.1
-Hold, shift, SS / FF (ps)                   +13.7 / +4.6      +13.7 / +5.1
-core_clk skew (ps)                          34.6              34.1
-Placed cells                                54,597            54,912
-Registers                                   10,259            10,276
-Cell area (um2)                             8,515.5           8,545.7
-Wire length (um)                            346,386           351,064
-Power (mW)                                  56.47             56.51
-IR drop                                     1.29% (9.0 mV)    1.29% (9.0 mV)
-Cells added / removed / moved               none              714 / 399 / 0
-Nets rerouted                               none              1,765
-==========================================  ================  ================
+==========================================  ================  ================  ================
+Figure (sign-off)                           1.0 rebuild       eco1a             eco1d
+==========================================  ================  ================  ================
+Setup, func, SS / FF (ps)                   +71.4 / +315.7    +79.9 / +315.8    +79.4 / +314.1
+Setup, shift, SS / FF (ps)                  +318.5 / +408.5   +318.5 / +408.5   +318.5 / +408.5
+Hold, func, SS / FF (ps)                    +13.7 / +4.6      +13.7 / +5.1      +13.7 / +2.4
+Hold, shift, SS / FF (ps)                   +13.7 / +4.6      +13.7 / +5.1      +13.7 / +2.4
+core_clk skew (ps)                          34.6              34.1              36.2
+Placed cells                                54,597            54,912            54,908
+Cell area (um2)                             8,515.5           8,545.7           8,545.4
+Wire length (um)                            346,386           351,064           351,059
+Power (mW)                                  56.47             56.51             56.51
+IR drop                                     1.29% (9.0 mV)    1.29% (9.0 mV)    1.29% (9.0 mV)
+Cells added / removed / moved               none              714 / 399 / 0     710 / 399 / 0
+Nets rerouted (goal at most 2,000)          none              1,765             2,365
+Routing misses at sign-off                  0                 122               121
+ECO stage, eight threads (goal 30 minutes)  none              14.3 minutes      about 100 minutes
+==========================================  ================  ================  ================
 
 Sign-off counts 1,765 nets rerouted against the goal of at most 2,000; the
 route script routed 1,388 nets (1,381 in the route and 7 in round 1), and
@@ -309,25 +464,37 @@ What limits each class, from the report's breakdown:
 
 The items below are open.
 
-* Routing and DRC of eco1a fail on 115 corner-spacing misses on M2 and M3
-  and 7 end-of-line misses on M4 (sign-off's routing check), and 9
-  corner-to-corner misses in the DRC deck's sampled windows, between ECO
-  wires and held wires. The cause is known: the router does not check
-  those rules against special wiring. The remedy tried in eco1b (nets
-  beside the open nets kept as routed nets) stopped with DRT-1231 and was
-  taken back, and trial f1, which routed only the misses' 211 nets the
-  same way, stopped on the same scan enable pin. Tracing that pin's loss of
-  access is the next step.
-* The ECO has no row in runs/signoff.csv, so its record check fails.
+* Neither ECO run signs off. Routing and DRC fail on 122 misses in eco1a
+  and 121 in eco1d (corner spacing and end of line), and eco1d also misses
+  the goal of 2,000 nets rerouted (2,365). The router does not report
+  corner spacing against held wires, nor the corner of two VIA23
+  enclosures of section 3, and a pass that keeps nets as routed nets lets
+  it reroute nets far from the ECO. A pass that keeps only the nets near
+  its markers was not tried.
+* The checks of commit 7cd2c69, which judge every net that differs from the
+  1.0 database, ran once, on eco1d's database (59 markers where sign-off
+  found 121). No stage has run with them. Sign-off also reports markers
+  between two 1.0 wires where the ECO's changes reach them (62 in eco1d),
+  which those checks do not judge.
+* eco1d's database comes from a make run of four checks and a continuation
+  by hand with two script versions (section 1). No make run of the
+  committed recipe was run to its end, and the ECO stage took about 100
+  minutes against its goal of 30.
+* The ECO has no row in runs/signoff.csv, so its record check fails; a
+  failing run's record was not committed.
 * ``make signoff`` from a clean checkout was not run end to end at the
-  release commit. The 1.0 stages, the ECO stages and both sign-offs ran in
-  one clone, fast-forwarded between the ECO's attempts (section 1).
+  release commit. A clean clone's 1.0 rebuild of this work was stopped in
+  its route by a command of this work that matched the route's process,
+  and its second start was stopped to give the ECO runs the machine.
+* Held passes do not converge (trial p2), and the router's check in the
+  routing session itself misses markers (trial r2).
 * The edit's pre-route repair sees hold misses on global-route
   parasitics that extraction does not show (-25.5 ps against +4.2 ps), so
   its hold repair cannot be judged there. The rounds after the route judge
   the extracted result.
-* The route script's retry reads the pin of a DRT-1231 stop from the
-  router's Tcl message, which holds only the code; a DRT-1231 therefore
-  fails the stage instead of starting a retry.
 * cone_copy.py copies the 34 register inputs that Yosys did not prove equal
   within its limits as changed (all among the 64 CSR read-data inputs).
+* The 8.5 ps setup gain of 1.0's worst path in eco1a (section 5) was not
+  traced.
+* eco/repair_round.tcl repeats much of flow/eco.tcl, which stays as it is
+  with the frozen 1.0 flow.

@@ -228,12 +228,62 @@ with taps, without the SRAMs.
      - 97 after the second pass
      - not read
      - not read
+   * - r2, ECO 1 route with the router's check in the routing session
+     - draft of 4ed8a31, not committed
+     - ECO route of eco1a's edit, stopped with DRT-0053 in the next route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 3 in the routing session (138 read back)
+     - not read
+     - not read
+   * - p2, eco1a's 217 marker nets routed again with every other net held
+     - draft of 4ed8a31, not committed
+     - ECO pass on eco1a's database
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 99 at the check after it
+     - not read
+     - not read
+   * - p2b, p2 with the nets beside the marker nets kept as routed nets
+     - draft of d30a2be, not committed (faulty hold)
+     - ECO pass on eco1a's database, stopped by hand after a DRT-1231 retry
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not checked
+     - not read
+     - not read
+   * - eco1c, ECO 1 with the router's check and passes
+     - 4ed8a31
+     - ECO route with a faulty hold, stopped by hand after the first check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 6,400 at the first check
+     - not read
+     - not read
+   * - eco1d, ECO 1 with the check, passes and nets on M2 pin shapes held
+     - d30a2be, then ed5b927 by hand
+     - GDS, full sign-off of the ECO (SIGNOFF FAIL on routing, DRC and goals)
+     - +79.4 (sign-off, SS)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 at the last check, 121 at sign-off's routing check, 28 in the deck's windows
+     - 8,545
+     - 54,908 (710 added, 399 removed)
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
-(fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a,
-eco1b and trials t1 and f1 of ECO 1, with the worst path of each class of the 1.1
+(fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a to
+eco1d and trials t1, f1, r2, p2 and p2b of ECO 1, with the worst path of each class of the 1.1
 database), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
