@@ -285,7 +285,9 @@ which eco1a's database has as well, while eco1a's sign-off did not report
 it. Sign-off thus judges markers of the 1.0 wires too where the ECO's
 changes reach them; how it bounds that region was not looked into. The
 checks now judge every net that differs from the 1.0 database (commit
-7cd2c69, run on eco1d's database only). A pass that keeps nets must also
+7cd2c69). They were run on two databases only, not in a stage: on eco1d's
+(59 markers on 83 nets) and on eco1a's route (1,359 changed nets, 138
+markers on 217 nets, as eco1d's first check). A pass that keeps nets must also
 keep them nearer to the markers, so that it reroutes fewer nets; that was
 not tried.
 
@@ -343,7 +345,14 @@ Sign-off of eco1d (``make eco1-signoff SIGNOFF_ARGS=--record``) passed
 
 Routing and DRC failed on the misses of section 3, and goals on 2,365 nets
 rerouted. Every other check passed, gate simulation (24 of 24) among them.
-The hand-off views built from eco1d's final database (``make eco1-views``)
+The project's own scripts passed on eco1d's database, netlist and chains::
+
+   PASS  clock_tree  worst skew 38.6 ps (limit 80), worst insertion 258.8 ps (limit 350), 0 of 12 domain-corners over
+   PASS  nak_latency  worst at a frame boundary 53.4 ns RTL, 53.4 ns netlist (3 + 15.0 cycles) against 58.4 ns
+   PASS  scan_shift  16 chains, 10244 flops, every bit at scan_out after its chain's length
+
+with the four-state check, the Gray buses (158.1 and 53.5 ps) and the cell
+mix. The hand-off views built from eco1d's final database (``make eco1-views``)
 passed ``make eco1-check-views``, with every view slack within 0.05 ps of
 the sign-off's and the timing model's port slacks within 2.8 ps for setup
 and 19.9 ps for hold.
@@ -437,6 +446,11 @@ Port outputs           hold   stream_out[85]_reg                          stream
 Crossings, max delay   setup  u_bc_fifo write pointer data_in[3]_reg      u_bc_fifo first_stage[3]_reg/D              +318.5      +318.5
 =====================  =====  ==========================================  ==========================================  ==========  ==========
 
+The same report on eco1d's final database gave each class a worst slack
+within 3.5 ps of eco1a's, some at other endpoints, but for two hold paths: core_clk register to register +2.4 ps (into
+``u_csr.replay_timeout_count[7]_reg/SI``) and SRAM inputs +2.6 ps (into
+``g_bank[6]`` ``wd_in[61]``).
+
 What limits each class, from the report's breakdown:
 
 * core_clk register to register, setup: 14 stages of logic (805.5 ps of
@@ -472,8 +486,8 @@ The items below are open.
   it reroute nets far from the ECO. A pass that keeps only the nets near
   its markers was not tried.
 * The checks of commit 7cd2c69, which judge every net that differs from the
-  1.0 database, ran once, on eco1d's database (59 markers where sign-off
-  found 121). No stage has run with them. Sign-off also reports markers
+  1.0 database, ran on eco1d's database (59 markers where sign-off found
+  121) and on eco1a's route only. No stage has run with them. Sign-off also reports markers
   between two 1.0 wires where the ECO's changes reach them (62 in eco1d),
   which those checks do not judge.
 * eco1d's database comes from a make run of four checks and a continuation
