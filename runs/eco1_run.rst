@@ -207,7 +207,8 @@ next detailed route in that session stopped (trial r2)::
 Over the routed nets' whole extent the check was killed by the kernel at
 30 GB (trial p1, beside a 1.0 route of 21 GB). It therefore runs in tiles of
 40 um over the tiles that the routed nets' pins span, 13 tiles in 3.2
-minutes and about 10 GB at eight threads after the first route.
+minutes at eight threads after the first route of eco1d (about 10 GB at
+seven threads in a trial).
 
 Passes with every other net held. Trial p2 routed the 217 nets of the
 markers on eco1a's database again with every other net held, as the first
@@ -287,9 +288,14 @@ changes reach them; how it bounds that region was not looked into. The
 checks now judge every net that differs from the 1.0 database (commit
 7cd2c69). They were run on two databases only, not in a stage: on eco1d's
 (59 markers on 83 nets) and on eco1a's route (1,359 changed nets, 138
-markers on 217 nets, as eco1d's first check). A pass that keeps nets must also
-keep them nearer to the markers, so that it reroutes fewer nets; that was
-not tried.
+markers on 217 nets, as eco1d's first check). A pass that keeps nets must
+also keep fewer of them, nearer to its markers, so that it reroutes fewer
+nets; that was not tried. Trial p3 held instead the 160 nets of the
+read-back 1.0 markers in the 13 tiles of the first check (a draft, not
+committed). Its pass of eco1a's 217 marker nets kept 9,063 nets, 45 fewer
+than eco1d's first pass, and left 1,588 nets that differ from 1.0 and 73
+markers on 100 of them, so those markers are not the main cause of the
+spread.
 
 The table below gives the router's passes of the runs and trials of this
 work.
@@ -299,8 +305,9 @@ Run      Nets routed                            Markers of the check after each 
 =======  =====================================  ======================================  ===========================
 r2       1,381, every other net held            3 in the routing session                DRT-0053 in the next route
 p2       217 of eco1a's check, others held      99 on 145 nets                          no convergence
-p2b      217, 13,090 kept (faulty hold)         none, stopped                           DRT-1231 on a D pin, retry
+p2b      266, 13,041 kept (faulty hold)         none, stopped                           DRT-1231 on a D pin, retry
 eco1c    1,381 (faulty hold)                    6,400 on 2,639 nets                     stopped by hand
+p3       217, 9,063 kept, 160 held by marker    73 on 100 nets (all changed nets)       one pass, 15.5 minutes
 eco1d    1,381, then 217, 42, 22, 6, 2, 2,      138, 31, 17, 5, 1, 1, 1, 2, 0           clean after the ninth check
          15 and 4 in passes 1 to 8
 =======  =====================================  ======================================  ===========================

@@ -258,6 +258,16 @@ with taps, without the SRAMs.
      - not checked
      - not read
      - not read
+   * - p3, p2b's pass with the nets of read-back 1.0 markers held
+     - draft of 7cd2c69, not committed
+     - ECO pass on eco1a's database, then the changed-net check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 73 on 100 nets at the check after it
+     - not read
+     - not read
    * - eco1c, ECO 1 with the router's check and passes
      - 4ed8a31
      - ECO route with a faulty hold, stopped by hand after the first check
@@ -283,7 +293,7 @@ The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
 (fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a to
-eco1d and trials t1, f1, r2, p2 and p2b of ECO 1, with the worst path of each class of the 1.1
+eco1d and trials t1, f1, r2, p2, p2b and p3 of ECO 1, with the worst path of each class of the 1.1
 database), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
