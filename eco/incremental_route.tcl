@@ -247,24 +247,22 @@ proc nets_beside_pins {iterms margin} {
   return [nets_near_rects $rects {M1 M2}]
 }
 
-# Shape count and coordinate sum of a net's wire
+# Entry count and checksums of a net's wire data, the router's patches
+# included. The path shapes alone missed the patch that a reroute along
+# the same path can add (run eco1d: read_data[31] of SRAM bank 7 kept its
+# 1.0 shapes and gained an M3 patch, which made a corner-spacing miss).
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return none }
-  set path  [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
-  set paths [odb::new_dbWirePathItr]
-  set count 0
+  set count [$wire count]
   set sum 0
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      incr count
-      incr sum [expr {[$box xMin] + 3 * [$box yMin] + 5 * [$box xMax] + 7 * [$box yMax]}]
-    }
+  set squares 0
+  for {set index 0} {$index < $count} {incr index} {
+    set value [expr {[$wire getOpcode $index] * 1000003 + [$wire getData $index]}]
+    incr sum $value
+    set squares [expr {($squares + $value * $value) % 2147483647}]
   }
-  return "$count $sum"
+  return "$count $sum $squares"
 }
 
 # Names of the signal and clock nets whose wires differ from those of the

@@ -283,8 +283,9 @@ other 62 lie between two nets whose wires are those of 1.0, such as::
            bbox = (120.8700, 68.7110) - (120.8880, 68.7140) on Layer M3
 
 which eco1a's database has as well, while eco1a's sign-off did not report
-it. Sign-off thus judges markers of the 1.0 wires too where the ECO's
-changes reach them; how it bounds that region was not looked into. The
+it. That reading was wrong: the wire of read_data[31] had been rewritten
+with a new patch, which the signature of commit 7cd2c69 did not count
+(see fixed wires below). The
 checks now judge every net that differs from the 1.0 database (commit
 7cd2c69). They were run on two databases only, not in a stage: on eco1d's
 (59 markers on 83 nets) and on eco1a's route (1,359 changed nets, 138
@@ -311,6 +312,58 @@ p3       217, 9,063 kept, 160 held by marker    73 on 100 nets (all changed nets
 eco1d    1,381, then 217, 42, 22, 6, 2, 2,      138, 31, 17, 5, 1, 1, 1, 2, 0           clean after the ninth check
          15 and 4 in passes 1 to 8
 =======  =====================================  ======================================  ===========================
+
+Fixed wires (trials a to i, commit 2c2ddb8 and scripts outside the
+repository). The 62 sign-off misses of eco1d between "unchanged" nets were
+not between 1.0 wires. Sign-off writes each net's wire as DEF, and
+read_data[31] of SRAM bank 7 there carries an M3 patch that the 1.0
+database does not have::
+
+   NEW M3 ( 120861 68748 ) RECT ( -9 -34 9 -17 ) ;
+
+The router had rerouted the net along its 1.0 path and added the patch,
+which is 3 nm from a via enclosure of ``_00279_``. The check's wire
+signature summed path shapes only and so missed it. It now sums the wire's
+whole data, patches included. On eco1d's database the corrected check
+judged 1,966 changed nets (1,622 before) and found all 121 sign-off
+misses at their places among its markers.
+
+The router's reader marks a net fixed when the first path of its wire has
+the FIXED type, and it then neither rips the net up nor writes it back,
+while it still checks new wires against it with every rule. The type was
+set by reading each kept net's DEF statement back with FIXED in place of
+ROUTED, and the same statement with ROUTED restored it after the route.
+On the 1.0 database, 27,460 nets read back so gave the same wire data,
+entry for entry. The table below gives the trials on eco1d's edited
+database, each of one route session.
+
+=======  =============================================  =======  ===========================================================
+Trial    Nets near the open nets                        Threads  Result
+=======  =============================================  =======  ===========================================================
+a        all 53,851 routed nets kept as routed nets     4        first iteration unfinished after 13 minutes, 19 GB; stopped
+b        14,802 kept as routed nets, the rest held      6        first iteration 7.6 minutes; DRT-1231 on
+                                                                 response_address[6]_reg/SE in the third
+c        as b, two iterations                           4        1,666 nets changed, 302 markers (check)
+e        14,802 fixed, the rest held                    6        DRT-1231 on the same pin in the third iteration
+f        10,808 fixed (guide bins without margin),      6        21 minutes; 1,367 nets changed, 228 markers, 4 of
+         two iterations                                          them corner spacing (check)
+g        pass over f's 105 marker nets, two iterations  6        14 minutes; 188 markers (check)
+h        as f, eight iterations, SE nets held           7        DRT-1231 on u_link_ctrl.base_slot[1]_reg/D, third
+                                                                 iteration
+i        as h, 2,447 nets held whose joint on an M2     7        DRT-1231 on row_data[28]_reg/SI of lane 0 and on
+         pin misses its access point                             response_address[6]_reg/SE, third iteration
+=======  =============================================  =======  ===========================================================
+
+Fixed wires cured the corner-spacing misses against held wires (4 in f
+against 138 after eco1d's first route), but the router stops in its third
+iteration, the first whose workers are offset by five gcells, on a pin of a
+fixed net whose wire joins the pin's M2 shape away from the access points
+that the router computes. Two iterations are safe and leave the route
+unfinished: the 228 markers of f are mostly end-of-line keep-out and
+shorts between the new nets, and a pass over their nets cut them to 188
+only. The held nets of trial i were judged by the preferred access point
+alone, which missed net5711 at response_address[6]_reg/SE. None of these
+scripts is committed; the recipe stays as at commit 7cd2c69.
 
 4. Rounds on extracted parasitics
 ---------------------------------
@@ -493,10 +546,11 @@ The items below are open.
   it reroute nets far from the ECO. A pass that keeps only the nets near
   its markers was not tried.
 * The checks of commit 7cd2c69, which judge every net that differs from the
-  1.0 database, ran on eco1d's database (59 markers where sign-off found
-  121) and on eco1a's route only. No stage has run with them. Sign-off also reports markers
-  between two 1.0 wires where the ECO's changes reach them (62 in eco1d),
-  which those checks do not judge.
+  1.0 database, ran on eco1d's database and on eco1a's route only. No
+  stage has run with them. With the wire signature that counts patches
+  they found all 121 of eco1d's sign-off misses (section 3).
+* Fixed wires stop the router with DRT-1231 in its third iteration
+  (section 3). Which nets to hold so that it does not stop is not known.
 * eco1d's database comes from a make run of four checks and a continuation
   by hand with two script versions (section 1). No make run of the
   committed recipe was run to its end, and the ECO stage took about 100
@@ -504,9 +558,11 @@ The items below are open.
 * The ECO has no row in runs/signoff.csv, so its record check fails; a
   failing run's record was not committed.
 * ``make signoff`` from a clean checkout was not run end to end at the
-  release commit. A clean clone's 1.0 rebuild of this work was stopped in
-  its route by a command of this work that matched the route's process,
-  and its second start was stopped to give the ECO runs the machine.
+  release commit. A clean clone of commit 2c2ddb8 beside the lock, with an
+  empty HOME, ran ``make signoff-1.0 NUM_CORES=8`` to ``SIGNOFF PASS
+  argyle_ser: 29 passed`` (lock and record passing) and all six own
+  scripts with fin2's figures, in 173 minutes. Its first start was killed
+  for memory in the route while trials ran beside it.
 * Held passes do not converge (trial p2), and the router's check in the
   routing session itself misses markers (trial r2).
 * The edit's pre-route repair sees hold misses on global-route

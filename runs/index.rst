@@ -258,6 +258,36 @@ with taps, without the SRAMs.
      - not checked
      - not read
      - not read
+   * - f, ECO 1 route of eco1d's edit with the nets near the open nets fixed, two iterations
+     - 2c2ddb8 and scripts not committed
+     - ECO route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 228 at the check (21 minutes at six threads)
+     - not read
+     - not read
+   * - g, pass over f's 105 marker nets, fixed as in f
+     - 2c2ddb8 and scripts not committed
+     - ECO pass on f's database
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 188 at the check (14 minutes at six threads)
+     - not read
+     - not read
+   * - e, h and i, as f with eight iterations (h: SE nets held; i: 2,447 nets held)
+     - 2c2ddb8 and scripts not committed
+     - ECO route, stopped with DRT-1231 in the third iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not checked (not timed)
+     - not read
+     - not read
    * - p3, p2b's pass with the nets of read-back 1.0 markers held
      - draft of 7cd2c69, not committed
      - ECO pass on eco1a's database, then the changed-net check
