@@ -10,11 +10,6 @@ read_db $::env(ARGYLE_CHECK_ODB)
 
 set block [ord::get_db_block]
 
-set start_cells [dict create]
-set file [open $::env(ARGYLE_START_CELLS)]
-while {[gets $file name] >= 0} { dict set start_cells $name 1 }
-close $file
-
 # Every net whose wires differ from the start database is judged, as
 # sign-off judges them: a pass that keeps nets as routed nets lets the
 # router reroute some of them too (run eco1d: sign-off found 121 misses,
@@ -30,6 +25,7 @@ if {[file exists $::env(ARGYLE_CHECK_PREVIOUS)]} {
   close $file
 }
 
+set start_cells [read_start_cells $::env(ARGYLE_START_CELLS)]
 set retry [nets_against_other_wires $::env(ARGYLE_CHECK_REPORT) $nets $start_cells $previous]
 set file [open $::env(ARGYLE_CHECK_RETRY) w]
 puts -nonewline $file [join $retry "\n"]

@@ -133,7 +133,6 @@ for check in $(ECO1_CHECKS); do \
     ARGYLE_ROUTE_RETRY=$(abspath $(ECO1_REPORTS))/$(1)_check_$${check}_nets.txt \
     ARGYLE_ROUTE_DRC=$(abspath $(ECO1_REPORTS))/$${stem}_drc.rpt \
     ARGYLE_ROUTE_NETS=$(abspath $(ECO1_REPORTS))/$${stem}_nets.txt \
-    ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
     ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/$$stem.odb || exit 1; \
   input=$(abspath $(ECO1_RESULTS))/$$stem.odb; \
 done
@@ -155,7 +154,6 @@ $(ECO1)/eco.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/routed.sdc $(FLOW_BUILD)
 	  ARGYLE_ROUTE_INPUT_ODB=$(abspath $(ECO1_RESULTS))/8_1_edit.odb \
 	  ARGYLE_ROUTE_DRC=$(abspath $(ECO1_REPORTS))/8_2_route_drc.rpt \
 	  ARGYLE_ROUTE_NETS=$(abspath $(ECO1_REPORTS))/8_2_route_nets.txt \
-	  ARGYLE_START_CELLS=$(abspath $(ECO1))/plan/cells.txt \
 	  ARGYLE_ROUTE_OUTPUT_ODB=$(abspath $(ECO1_RESULTS))/8_2_route.odb || exit 1; \
 	input=$(abspath $(ECO1_RESULTS))/8_2_route.odb; \
 	$(call eco1_check_route,8_2); \

@@ -4,61 +4,87 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
-# Markers of the unedited wires
+# Held and fixed wires
 # ----------------------------------------------------------------------
 
 # Read back, the signed-off 1.0 wires show about 700 markers in the
 # router's own check (end-of-line keep-out and spacing on M2 to M5, most on
 # one net alone), which the sign-off's routing check and the kit's DRC deck
-# do not find (drt::check_drc on the 1.0 final database). The router
-# rips up and reroutes every net near such a marker, clock roots among
-# them, and in its first iteration it sweeps the whole die whatever is
-# left to route (15 minutes on eight threads). Every net that keeps its
-# wires is therefore held as special wiring while the router runs: its
-# shapes become fixed, the router checks new wires against them and
-# nothing between two of them, and only the open nets are routed. A held
-# net's global-route guides are kept aside meanwhile (the router stops
-# with DRT-0218 on guides of a special net) and restored after, for the
-# next round's incremental global route.
-# A net with a wire in one of the bins keeps it as a routed net, so that
-# the router checks the nets that it routes against it with all its rules
-# and may rip it up.
-proc hold_wires {{bins {}}} {
-  global block
-  set held {}
-  set kept 0
+# do not find. The router rips up and reroutes every net near such a
+# marker, clock roots among them, so no net that keeps its 1.0 wires may
+# be routed again. Two means hold them.
+#
+# A net far from the nets to route is held as special wiring: its shapes
+# become fixed shapes and the router does not route it. The router does not
+# check corner spacing or end of line against special wiring, though (run
+# eco1a: 122 sign-off misses between routed and held nets), so a net with
+# a wire near the nets to route is fixed instead. Its wire is given the
+# FIXED path type, with which the router's reader marks the net fixed: the
+# router checks its shapes with every rule, never rips the net up and never
+# writes it back. The type is set through DEF text, read back in place of
+# the wire, because the Tcl wire decoder cannot read the router's patches;
+# after the route the same text with its ROUTED type restores the wire
+# exactly (27,460 nets of the 1.0 database read back so gave the same
+# wire data, entry for entry). A net near them that reaches a pin with an M2
+# shape is held all the same (below).
+
+# Shapes of a wire, each as {xMin yMin arguments}, where the arguments
+# create the same shape as special wiring
+proc wire_shapes {wire} {
   set path  [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
   set paths [odb::new_dbWirePathItr]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      # The shape is the iterator's own and changes with each step, so its
+      # values are copied.
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        lappend shapes [list [$box xMin] [$box yMin] [list $via {*}[$box getViaXY]]]
+      } else {
+        lappend shapes [list [$box xMin] [$box yMin] \
+          [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Names of the routed nets with a wire in one of the 2 um bins
+proc nets_in_bins {bins} {
+  global block
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape x y
+      if {[dict exists $bins "[expr {$x / 2000}],[expr {$y / 2000}]"]} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Every routed net outside keep becomes special wiring. A held net's
+# global-route guides are kept aside meanwhile (the router stops with
+# DRT-0218 on guides of a special net) and restored after, for the next
+# round's incremental global route.
+proc hold_wires {keep} {
+  global block
+  set held {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set boxes {}
-    set near 0
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        # The shape is the iterator's own and changes with each step, so
-        # its values are copied.
-        set box [odb::dbWirePathShape_shape_get $shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getVia] }
-          lappend boxes [list $via {*}[$box getViaXY]]
-        } else {
-          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        if {!$near && [dict exists $bins "[expr {[$box xMin] / 2000}],[expr {[$box yMin] / 2000}]"]} { set near 1 }
-      }
-    }
-    if {$near && ![on_m2_pin $net]} {
-      incr kept
-      continue
-    }
+    if {$wire eq "NULL" || [dict exists $keep [$net getName]]} continue
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      odb::dbSBox_create $swire {*}$box NONE
+    foreach shape [wire_shapes $wire] {
+      odb::dbSBox_create $swire {*}[lindex $shape 2] NONE
     }
     set guides {}
     foreach guide [$net getGuides] {
@@ -70,19 +96,58 @@ proc hold_wires {{bins {}}} {
     $net setSpecial
     lappend held [list $net $wire $guides]
   }
-  if {$kept} { puts "route: $kept nets beside the open nets keep their wires as routed nets" }
   return $held
+}
+
+# DEF statements of the routed nets, without their connections, by name
+proc routed_net_text {path} {
+  write_def $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  file delete $path
+  set start [string first "\nNETS " $text]
+  set end   [string first "\nEND NETS" $text]
+  set statements [dict create]
+  foreach chunk [split [string map {"\n    - " "\x01- "} [string range $text $start $end]] "\x01"] {
+    if {![string match "- *" $chunk] || ![string match "*+ ROUTED*" $chunk]} continue
+    regsub {^(- \S+)[^+]*} $chunk {\1 } chunk
+    dict set statements [lindex [split $chunk] 1] $chunk
+  }
+  return $statements
+}
+
+# Replaces the wires of the nets by their statements, with the path type
+# given
+proc read_net_text {path statements names type} {
+  global block
+  set file [open $path w]
+  puts $file "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;"
+  puts $file "UNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS [llength $names] ;"
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set statement [dict get $statements $name]
+    if {$type eq "FIXED"} { regsub {\+ ROUTED} $statement {+ FIXED} statement }
+    puts $file $statement
+  }
+  puts $file "END NETS\nEND DESIGN"
+  close $file
+  read_def -floorplan_initialize $path
+  file delete $path
 }
 
 # The scan enable pin of the SDFH flops has a 1 um M2 shape inside the
 # cell, and the 1.0 route joins it anywhere along that shape, while its
 # access points lie at its ends (response_address[6]_reg/SE: wire at the
 # west end, access point at x = 1.215 um of the cell, the east end). A
-# routed net that the router rips up in a worker whose box holds the old
-# joint but no access point stops it with DRT-1231 (runs eco1b and f1,
-# third pass; and trial p2b on the D pin of u_link_ctrl.base_slot[1]_reg,
-# whose M2 shape is 0.15 um long). A net that reaches a pin with an M2
-# shape is therefore held, never kept as a routed net.
+# worker whose box holds the old joint but no access point stops the
+# router with DRT-1231 (runs eco1b and f1, third pass; trial p2b on the D
+# pin of u_link_ctrl.base_slot[1]_reg, whose M2 shape is 0.15 um long).
+# The worker reads the pins of every net with wires in its box, fixed nets
+# included (trials e, f, h and i stopped so), so a net that reaches a pin
+# with an M2 shape is held as special wiring, whose shapes the worker
+# reads as obstacles only.
 proc on_m2_pin {net} {
   global m2_terms
   if {![info exists m2_terms]} {
@@ -107,15 +172,15 @@ proc on_m2_pin {net} {
   return 0
 }
 
-# 2 um bins that the guides of the nets reach, with a bin's margin
+# 2 um bins that the guides of the nets reach
 proc guide_bins {names} {
   global block
   set bins [dict create]
   foreach name $names {
     foreach guide [[$block findNet $name] getGuides] {
       set box [$guide getBox]
-      for {set i [expr {[$box xMin] / 2000 - 1}]} {$i <= [$box xMax] / 2000 + 1} {incr i} {
-        for {set j [expr {[$box yMin] / 2000 - 1}]} {$j <= [$box yMax] / 2000 + 1} {incr j} {
+      for {set i [expr {[$box xMin] / 2000}]} {$i <= [$box xMax] / 2000} {incr i} {
+        for {set j [expr {[$box yMin] / 2000}]} {$j <= [$box yMax] / 2000} {incr j} {
           dict set bins "$i,$j" 1
         }
       }
@@ -170,6 +235,15 @@ proc clear_access_points {} {
     }
   }
   foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+}
+
+# Cells of the start database, as keys of a dict
+proc read_start_cells {path} {
+  set cells [dict create]
+  set file [open $path]
+  while {[gets $file name] >= 0} { dict set cells $name 1 }
+  close $file
+  return $cells
 }
 
 proc read_markers {path} {
@@ -235,18 +309,6 @@ proc nets_near_rects {rects layers} {
   return $nets
 }
 
-# Nets whose M1 or M2 wires pass within margin of one of the pins
-proc nets_beside_pins {iterms margin} {
-  set rects {}
-  foreach iterm $iterms {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
-    set rect [$iterm getBBox]
-    lappend rects [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
-                        [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
-  }
-  return [nets_near_rects $rects {M1 M2}]
-}
-
 # Entry count and checksums of a net's wire data, the router's patches
 # included. The path shapes alone missed the patch that a reroute along
 # the same path can add (run eco1d: read_data[31] of SRAM bank 7 kept its
@@ -287,19 +349,19 @@ proc nets_changed_from {start_odb} {
 }
 
 # ----------------------------------------------------------------------
-# Rules not checked against held wires
+# Router's check of the changed nets
 # ----------------------------------------------------------------------
 
-# The router checks corner spacing and end of line between routed nets but
-# not against special wiring: run eco1a's route ended with no router
-# marker, and sign-off found 115 corner-spacing and 7 end-of-line misses,
-# each between a net that the ECO routed and a held one. The router's own
-# check finds all 122 at their places on eco1a's routed database read back
-# in a new session. Run in the routing session itself, the check missed
-# them, and the next detailed_route stopped with DRT-0053 (run r2), so it
-# runs in a session of its own. Markers of one net alone are left out,
-# since the read-back 1.0 wires carry hundreds of them that neither
-# sign-off nor the kit's deck finds.
+# The router does not check corner spacing and end of line against special
+# wiring: run eco1a's route ended with no router marker, and sign-off found
+# 115 corner-spacing and 7 end-of-line misses, each between a net that the
+# ECO routed and a held one. The router's own check finds all 122 at their
+# places on eco1a's routed database read back in a new session. Run in the
+# routing session itself, the check missed them, and the next
+# detailed_route stopped with DRT-0053 (run r2), so it runs in a session of
+# its own. Markers of one net alone are left out, since the read-back 1.0
+# wires carry hundreds of them that neither sign-off nor the kit's deck
+# finds.
 proc nets_against_other_wires {report nets start_cells previous} {
   global block
 
@@ -364,7 +426,21 @@ proc nets_against_other_wires {report nets start_cells previous} {
     }
     if {!$own || [llength $sources] < 2} continue
     incr count
-    lappend retry {*}$names
+
+    # A net that keeps its 1.0 wires stays fixed, and the changed net
+    # beside it is routed again. A net on an M2 pin is held instead, and
+    # the router does not see corner spacing against held wires, so such a
+    # net goes back as well (trial j: 34 of 44 markers were corner spacing
+    # against such a net).
+    set sent {}
+    foreach name $names {
+      if {[dict exists $checked $name] || [on_m2_pin [$block findNet $name]]} { lappend sent $name }
+    }
+    if {[llength $sent]} {
+      lappend retry {*}$sent
+    } else {
+      lappend retry {*}$names
+    }
     if {[regexp {\(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $box -> bx0 by0 bx1 by1]} {
       lappend rects [list [expr {round($bx0 * 1000) - $beside}] [expr {round($by0 * 1000) - $beside}] \
                           [expr {round($bx1 * 1000) + $beside}] [expr {round($by1 * 1000) + $beside}] ""]
@@ -392,10 +468,9 @@ proc nets_against_other_wires {report nets start_cells previous} {
 # Route of the open nets
 # ----------------------------------------------------------------------
 
-# Routes every signal and clock net that has no wires and returns the
-# names of all nets that the route touched. start_cells is a dict whose
-# keys are the cells of the start database.
-proc route_open_nets {drc_report start_cells {keep_near 0}} {
+# Routes every signal and clock net that has no wires and returns their
+# names
+proc route_open_nets {drc_report} {
   global block
   set open_nets {}
   foreach net [$block getNets] {
@@ -405,78 +480,45 @@ proc route_open_nets {drc_report start_cells {keep_near 0}} {
   }
   puts "route: [llength $open_nets] nets to route"
 
-  # Markers that stay after eight iterations are against held wires, which
-  # the router cannot move; those nets are released for the next attempt.
+  clear_access_points
+  set fixed {}
+  set on_m2 0
+  foreach name [nets_in_bins [guide_bins $open_nets]] {
+    if {[on_m2_pin [$block findNet $name]]} {
+      incr on_m2
+    } else {
+      lappend fixed $name
+    }
+  }
+  set keep [dict create]
+  foreach name $fixed { dict set keep $name 1 }
+  set statements [routed_net_text [file rootname $drc_report]_nets.def]
+  set held [hold_wires $keep]
+  read_net_text [file rootname $drc_report]_fixed.def $statements $fixed FIXED
+  puts "route: [llength $fixed] nets beside them fixed, [llength $held] held as special wiring ($on_m2 of them near, on M2 pins)"
+
   set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 8]
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments OR_K -or_k 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$arguments
+
+  read_net_text [file rootname $drc_report]_routed.def $statements $fixed ROUTED
+  release_wires $held
 
   set routed [dict create]
   foreach name $open_nets { dict set routed $name 1 }
-
-  set bins {}
-  if {$keep_near} { set bins [guide_bins $open_nets] }
-
-  # A net of a new marker loses its wires and is routed again, with the
-  # nets at any pin that the router names in a DRT-1231 stop.
-  set attempts 3
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    clear_access_points
-    set held [hold_wires $bins]
-    puts "route: attempt $attempt, [llength $held] nets held as special wiring"
-    set log [file rootname $drc_report]_attempt$attempt.log
-    set failed [catch {tee -file $log [list detailed_route {*}$arguments]} message]
-    release_wires $held
-    set retry {}
-    if {$failed} {
-      # The router's message to Tcl holds only the code, so the pin is
-      # read from its log.
-      set file [open $log]
-      set text [read $file]
-      close $file
-      if {![regexp {DRT-1231\]? Pin (\S+) does not have access point} $text -> pin]} { error $message }
-      puts "route: attempt $attempt stopped, $pin has no access point"
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} { error "route: no pin $pin" }
-      foreach other [[$iterm getInst] getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend retry [$net getName] }
-      }
-      lappend retry {*}[nets_beside_pins [list $iterm] 100]
-    } else {
-      set new_markers 0
-      foreach marker [read_markers $drc_report] {
-        lassign $marker type box sources
-        set own 0
-        foreach source $sources {
-          if {[string match "net:*" $source] && [dict exists $routed [string range $source 4 end]]} { set own 1 }
-          if {[string match "inst:*" $source] && ![dict exists $start_cells [string range $source 5 end]]} { set own 1 }
-        }
-        if {!$own} continue
+  set new_markers 0
+  foreach marker [read_markers $drc_report] {
+    lassign $marker type box sources
+    foreach source $sources {
+      if {[string match "net:*" $source] && [dict exists $routed [string range $source 4 end]]} {
         incr new_markers
-        foreach source $sources {
-          if {[string match "net:*" $source]} { lappend retry [string range $source 4 end] }
-        }
+        break
       }
-      puts "route: attempt $attempt left $new_markers new markers"
-      if {$new_markers == 0} break
     }
-
-    # A released net's stored guides are those of the 1.0 route, which the
-    # router rejects (DRT-0218, run t2), so every net is routed globally
-    # again; the held nets keep their wires.
-    foreach name [lsort -unique $retry] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      dict set routed $name 1
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route
   }
-  if {$attempt > $attempts} { error "route: markers left after $attempts attempts ($drc_report)" }
-  puts "route: [dict size $routed] nets routed"
-
-  return [lsort [dict keys $routed]]
+  puts "route: the router left $new_markers markers on the routed nets"
+  return $open_nets
 }

@@ -71,10 +71,8 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # repair size the ECO's own cells and add buffers; hold repair only adds
 # buffers, and runs with the start cells free so that it can reach their
 # pins.
-set start_cells [dict create]
-set file [open $::env(ARGYLE_START_CELLS)]
-while {[gets $file name] >= 0} { dict set start_cells $name 1 }
-close $file
+set start_cells [read_start_cells $::env(ARGYLE_START_CELLS)]
+
 # Fillers go first, since a dont_touch cell cannot be removed
 remove_fillers
 global_route -start_incremental
@@ -131,7 +129,7 @@ puts "eco1: round $round, [llength $changed] new or resized cells"
 # Detailed route
 # ----------------------------------------------------------------------
 
-set routed [route_open_nets $::env(ARGYLE_ECO_DRC) $start_cells]
+set routed [route_open_nets $::env(ARGYLE_ECO_DRC)]
 set file [open $::env(ARGYLE_ECO_DRC).nets w]
 puts $file [join $routed "\n"]
 close $file

@@ -10,11 +10,6 @@ read_db $::env(ARGYLE_ROUTE_INPUT_ODB)
 
 set block [ord::get_db_block]
 
-set start_cells [dict create]
-set file [open $::env(ARGYLE_START_CELLS)]
-while {[gets $file name] >= 0} { dict set start_cells $name 1 }
-close $file
-
 # ----------------------------------------------------------------------
 # Nets sent back by the check
 # ----------------------------------------------------------------------
@@ -24,7 +19,6 @@ close $file
 # router accepts. The access points are computed afresh here too: with
 # those that the first pass wrote, the router crashed writing them back
 # (SIGSEGV in io::Writer::updateDbAccessPoints, run p2).
-set keep_near 0
 if {[info exists ::env(ARGYLE_ROUTE_RETRY)]} {
   set file [open $::env(ARGYLE_ROUTE_RETRY)]
   set retry [split [string trim [read $file]] "\n"]
@@ -38,14 +32,13 @@ if {[info exists ::env(ARGYLE_ROUTE_RETRY)]} {
   }
   puts "route: [llength $retry] nets sent back by the check, $unguided without guides"
   if {$unguided} { global_route }
-  set keep_near 1
 }
 
 # ----------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------
 
-set routed [route_open_nets $::env(ARGYLE_ROUTE_DRC) $start_cells $keep_near]
+set routed [route_open_nets $::env(ARGYLE_ROUTE_DRC)]
 set file [open $::env(ARGYLE_ROUTE_NETS) w]
 puts $file [join $routed "\n"]
 close $file
