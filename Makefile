@@ -411,8 +411,10 @@ check-views:
 SIGNOFF_ARGS ?=
 
 # Release 1.0 first, then ECO 1 on its database (eco/eco1.mk); each is
-# signed off with its own configuration and own scripts.
-signoff: $(FLOW_BUILD)/final.odb $(ECO1)/final.odb
+# signed off with its own configuration and own scripts. The ECO's folder
+# is written out, since eco/eco1.mk, which names it, is included below and
+# a prerequisite is expanded where it stands.
+signoff: $(FLOW_BUILD)/final.odb $(BUILD)/eco1/final.odb
 	@status=0; \
 	signoff run signoff/argyle_ser.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/argyle_ser || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
