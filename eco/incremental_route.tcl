@@ -309,6 +309,18 @@ proc nets_near_rects {rects layers} {
   return $nets
 }
 
+# Nets whose M1 or M2 wires pass within margin of one of the pins
+proc nets_beside_pins {iterms margin} {
+  set rects {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+    set rect [$iterm getBBox]
+    lappend rects [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+                        [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}] [[$iterm getNet] getName]]
+  }
+  return [nets_near_rects $rects {M1 M2}]
+}
+
 # Entry count and checksums of a net's wire data, the router's patches
 # included. The path shapes alone missed the patch that a reroute along
 # the same path can add (run eco1d: read_data[31] of SRAM bank 7 kept its
