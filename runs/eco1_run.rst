@@ -10,6 +10,23 @@ ECO 1 run on the routed 1.0 database
 1. Run
 ------
 
+Run eco1e is the release run of 1.1. It was built in the clone that had
+rebuilt release 1.0 from a clean checkout of commit 2c2ddb8 beside the
+lock, with an empty HOME and eight threads (``make signoff-1.0``, 173
+minutes, ``SIGNOFF PASS argyle_ser: 29 passed``). The clone was
+fast-forwarded to commit 25996c6 and ran ``make signoff NUM_CORES=8``. Make
+reran no 1.0 stage, since none of their inputs changed, and built the
+ECO's stage and final database on the rebuilt 1.0 database. The ECO's
+synthesis and cone plan had been built just before by ``make eco1-plan``
+in the same clone, at commit 0d2f47c, whose inputs to those two stages are
+those of commit 25996c6. The target then signed off both configurations
+and ran the project's own scripts on both. Its first two starts stopped at
+once, on a prerequisite that named the ECO's folder before eco/eco1.mk
+defines it (commit a8548e8) and on a procedure that the edit still calls
+(commit 25996c6). The ECO's sign-off was run a second time beside the
+target with ``--record``, which wrote its row into runs/signoff.csv
+(section 5).
+
 Runs eco1a to eco1d add the REPLAY_TIMEOUTS counter (register 0x0B) to
 the routed database of release 1.0. All were built in one clone of commit
 9025c5f with an empty HOME and eight threads. The clone first rebuilt
@@ -42,9 +59,8 @@ database was then passed to ``make eco1-final`` with the stage's stamp set
 by hand. No single ``make eco1`` takes that path: the recipe of commit
 ed5b927 applies the rule for repeated markers at the fifth check already,
 so its passes from the fifth on differ from eco1d's. Commit 7cd2c69 then
-changed what the checks judge (section 3). A ``make eco1`` of the release
-commit was not run to its end. Neither eco1a nor eco1d signs off; eco1a has
-the better figures (section 5).
+changed what the checks judge (section 3). Neither eco1a nor eco1d signs
+off.
 
 2. Edit
 -------
@@ -362,8 +378,74 @@ that the router computes. Two iterations are safe and leave the route
 unfinished: the 228 markers of f are mostly end-of-line keep-out and
 shorts between the new nets, and a pass over their nets cut them to 188
 only. The held nets of trial i were judged by the preferred access point
-alone, which missed net5711 at response_address[6]_reg/SE. None of these
-scripts is committed; the recipe stays as at commit 7cd2c69.
+alone, which missed net5711 at response_address[6]_reg/SE. These scripts
+were not committed; commit 59ff6e1 takes their fixed wires, with the nets
+on M2 pins held (below).
+
+Fixed wires with held M2 pins (trial j, commit 59ff6e1). The router's
+worker reads, for every net with wires in its route box, the pins that
+those wires join inside the box, and takes each pin's access points that
+lie inside the box; a pin with none stops the router with DRT-1231
+(``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``).
+It does so for fixed nets as for routed ones, in every worker that holds a
+marker from the second iteration on. Fixing a net thus does not keep the
+router from stopping on it, while special wiring is read as obstacles
+only. The route now fixes the nets near the open nets, as in trial f,
+except those that reach a pin with an M2 shape, which it holds as special
+wiring as eco1d did. Trial j ran the route so on eco1d's edited database
+at eight threads::
+
+   route: 1381 nets to route
+   route: 7506 nets beside them fixed, 46345 held as special wiring (3302 of them near, on M2 pins)
+   [INFO DRT-0199]   Number of violations = 2071.
+   [INFO DRT-0199]   Number of violations = 246.
+   [INFO DRT-0199]   Number of violations = 126.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   route 1056 s
+
+The third iteration, in which trials e, f, h and i stopped, ran on 246
+markers without a stop, and the router ended clean in 17.6 minutes. The
+check then found 44
+markers against other wires on 37 changed nets, against 138 after eco1d's
+first route. Of them, 34 were corner spacing between a changed net and a
+held net on an M2 pin, which the router does not see. Such a held net now
+goes back to the pass with the changed net beside it, and loses its 1.0
+wire.
+
+Run eco1e took the same path, check for check, since its edit gave the
+same 1,381 open nets and the route the same counts. The table below gives
+its route, checks and passes, with the end time of each session.
+
+=========  =================================  ==================================  ======================  ========
+Session    Nets routed                        Router's violations per iteration   Check after it          Ends
+=========  =================================  ==================================  ======================  ========
+edit       none                               none                                none                    15:53:30
+route      1,381; 7,506 fixed, 3,302 near     2,071, 246, 126, 3, 0               44 markers on 65 nets   16:10:53
+           ones on M2 pins held
+pass 1     65; 5,068 fixed                    258, 11, 13, 3, 3, 0                8 markers on 12 nets    16:28:13
+pass 2     12; 2,061 fixed                    47, 0                               3 markers on 2 nets,    16:39:20
+                                                                                  repeated
+pass 3     15, with the nets beside the       29, 0                               none                    16:50:15
+           repeated markers; 1,633 fixed
+=========  =================================  ==================================  ======================  ========
+
+Each check took 3.2 to 3.3 minutes.
+The three markers that repeated were corner spacing on M2 between VIA12
+and VIA23 enclosures of a changed net and of a fixed net beside it, 8 nm
+apart in x and 18 nm in y, for example::
+
+   violation type: Corner Spacing
+           srcs: net:_15764_ net:_48940_
+           bbox = (166.9550, 39.8880) - (166.9630, 39.9060) on Layer M2
+
+The router reported neither while it routed _15764_ against the fixed
+wires of _48940_, in two passes. The rule for repeated markers then sent
+both nets back with the 11 nets beside the markers, among them the clock
+net ``clknet_3_4_0_core_clk_regs``, and the pass after that left none. The
+final check judged 1,402 nets that differ from the 1.0 database, and
+sign-off counted 1,804 nets rerouted (section 5).
 
 4. Rounds on extracted parasitics
 ---------------------------------
@@ -390,6 +472,21 @@ passes). That excludes a pass that the committed rule skips and the time
 between the make run and the hand continuation (113 minutes from the edit to
 the end of round 1). The goal of 30 minutes is missed.
 
+In run eco1e round 1 found no miss either, and the stage ended::
+
+   eco1: round 1, setup 83.1 ps, hold 3.9 ps, 0 slew and 0 capacitance misses
+   eco1: round 1, no miss, database written back without an edit
+   eco1 stage: 3757 s
+
+The stage took 62.6 minutes on eight threads, all of it in one make run:
+the edit under a minute, the route 17.4, the three passes 14.1, 7.9 and
+7.7, the four checks 3.2 each, and round 1 1.5. The first pass ran beside
+a CI run of four threads. The goal of 30 minutes is missed. Each pass
+spends most of its time in pin access and in the router's first two
+iterations, which cover the whole die however few nets are open: pass 2
+took 2.6 minutes for pin access and 2.4 and 2.2 for the two iterations,
+for 12 nets.
+
 The edit itself had repaired the new nets on global-route parasitics with
 the start cells and untouched nets held (4 slew buffers and 11 hold
 buffers). Its own timing read hold -25.5 ps on paths of the 1.0 database
@@ -397,6 +494,65 @@ that the extraction of round 1 put at +4.2 ps or more.
 
 5. Results
 ----------
+
+Run eco1e signs off. ``make signoff`` ended with both configurations
+passing and every own script passing on both final databases::
+
+   SIGNOFF PASS argyle_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS argyle_ser_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed in both, and signoff/pending is empty. In the ECO's
+sign-off, frozen passed against the 1.0 final database (ports, pins, pin
+order, outline, placement and clock tree, with the exceptions of the
+configuration), equivalence against the resynthesized patched netlist,
+routing and DRC with no miss, slack in both modes at SS, TT and FF, and
+the goals::
+
+   PASS  goals        4 of 4 items passed, 0 s
+           note: cells_added = 710, with no bound
+           note: cells_removed = 399, with no bound
+           note: cells_moved = 0, with no bound
+
+with 1,804 nets rerouted against the goal of at most 2,000. Its record
+check passed against the row that the ``--record`` run beside it wrote
+into runs/signoff.csv; that run also ended ``SIGNOFF PASS
+argyle_ser_eco1: 29 passed`` (record not applicable, since it writes the
+row). The project's own scripts on the ECO's sources, final database,
+netlist and chains::
+
+   PASS  xstate  no unknown output in 6001 core cycles after reset (rtl)
+   PASS  gray_bus  worst bus delay 158.1 ps (limit 500), worst spread 53.5 ps (limit 150), 0 of 20 bus-corners over
+   PASS  clock_tree  worst skew 36.4 ps (limit 80), worst insertion 258.9 ps (limit 350), 0 of 12 domain-corners over
+   PASS  nak_latency  worst at a frame boundary 53.4 ns RTL, 53.4 ns netlist (3 + 15.0 cycles) against 58.4 ns
+   PASS  cell_mix  SLVT 5.72%, aspect 1.5002, utilization 51.70% on build/flow/placed.odb
+   PASS  scan_shift  16 chains, 10244 flops, every bit at scan_out after its chain's length
+
+and on release 1.0 they gave fin2's figures again (16 chains of 10,227
+flops, clock trees 36.8 and 258.9 ps). The table below compares the
+sign-off figures of the 1.0 rebuild and of eco1e.
+
+=========================================  ================  ================
+Figure (sign-off)                          1.0 rebuild       eco1e
+=========================================  ================  ================
+Setup, func, SS / FF (ps)                  +71.4 / +315.7    +83.1 / +315.1
+Setup, shift, SS / FF (ps)                 +318.5 / +408.5   +318.5 / +408.5
+Hold, func, SS / FF (ps)                   +13.7 / +4.6      +13.7 / +3.9
+Hold, shift, SS / FF (ps)                  +13.7 / +4.6      +13.7 / +3.9
+core_clk skew (ps)                         34.6              34.1
+Placed cells                               54,597            54,908
+Cell area (um2)                            8,515.5           8,545.4
+Wire length (um)                           346,386           350,963
+Vias                                       580,984           587,121
+Power (mW)                                 56.47             56.51
+IR drop                                    1.29% (9.0 mV)    1.29% (9.0 mV)
+Cells added / removed / moved              none              710 / 399 / 0
+Nets rerouted (goal at most 2,000)         none              1,804
+Routing misses at sign-off                 0                 0
+ECO stage, eight threads (goal 30 min)     none              62.6 minutes
+=========================================  ================  ================
+
+The layout of eco1e's final database is in runs/eco1e_final.png. The
+runs before eco1e are kept below as they were recorded.
 
 Sign-off of eco1d (``make eco1-signoff SIGNOFF_ARGS=--record``) passed
 25 checks and failed three::
@@ -484,49 +640,48 @@ and the new loads are the likely cause, which was not traced.
 -----------------------
 
 ``make eco1-path-class-report`` (scripts/path_class_report.tcl) times the
-final database of eco1a in functional mode with its extracted SPEF, setup
+final database of eco1e in functional mode with its extracted SPEF, setup
 at SS and hold at FF, each corner in a session of its own, and gives the
-worst path of each class. The same script on the final database of the
-1.0 rebuild gave the figures in the last column. Every class has a path,
-and none has negative slack. The table below gives the 1.1 paths.
+worst path of each class (3.2 minutes). The same script on the final
+database of the 1.0 rebuild gave the figures in the last column. Every
+class has a path, and none has negative slack. The table below gives the
+1.1 paths.
 
 =====================  =====  ==========================================  ==========================================  ==========  ==========
 Class                  Check  Start                                       End                                         1.1 (ps)    1.0 (ps)
 =====================  =====  ==========================================  ==========================================  ==========  ==========
-core_clk reg to reg    setup  deskew_locked_reg                           g_lane[3].u_lane_fifo.read_entry[6]_reg/D   +79.9       +71.4
-core_clk reg to reg    hold   u_link_ctrl.check_nak[0]_reg                u_csr.replay_timeout_count[7]_reg/SI        +5.1        +5.6
-SRAM read              setup  g_bank[3] SRAM clk                          u_replay_buffer.selected_data[60]_reg/D     +178.2      +179.3
-SRAM read              hold   g_bank[2] SRAM clk                          u_replay_buffer.selected_data[7]_reg/D      +217.9      +217.5
-SRAM inputs            setup  next_frame_stored_reg                       g_bank[0] SRAM ce_in                        +249.9      +248.4
-SRAM inputs            hold   u_framer.write_data[14]_reg                 g_bank[2] SRAM wd_in[14]                    +8.4        +4.6
-Port inputs            setup  stream_in[173]                              u_stream_pipe.stage_one[173]_reg/D          +199.0      +197.2
+core_clk reg to reg    setup  deskew_locked_reg                           g_lane[3].u_lane_fifo.read_entry[6]_reg/D   +83.1       +71.4
+core_clk reg to reg    hold   u_link_ctrl.check_nak[0]_reg                u_csr.replay_timeout_count[7]_reg/SI        +3.9        +5.6
+SRAM read              setup  g_bank[3] SRAM clk                          u_replay_buffer.selected_data[60]_reg/D     +170.2      +179.3
+SRAM read              hold   g_bank[2] SRAM clk                          u_replay_buffer.selected_data[7]_reg/D      +217.7      +217.5
+SRAM inputs            setup  next_frame_stored_reg                       g_bank[0] SRAM ce_in                        +250.3      +248.4
+SRAM inputs            hold   u_framer.write_data[61]_reg                 g_bank[6] SRAM wd_in[61]                    +4.7        +4.6
+Port inputs            setup  stream_in[173]                              u_stream_pipe.stage_one[173]_reg/D          +197.1      +197.2
 Port inputs            hold   lane0_data[36]                              g_lane[0].u_lane_rx.data_register[36]_reg   +9.1        +9.1
-Port outputs           setup  stream_out[153]_reg                         stream_out[153]                             +228.5      +230.3
-Port outputs           hold   stream_out[85]_reg                          stream_out[85]                              +29.9       +30.0
+Port outputs           setup  stream_out[153]_reg                         stream_out[153]                             +230.6      +230.3
+Port outputs           hold   stream_out[85]_reg                          stream_out[85]                              +30.3       +30.0
 Crossings, max delay   setup  u_bc_fifo write pointer data_in[3]_reg      u_bc_fifo first_stage[3]_reg/D              +318.5      +318.5
 =====================  =====  ==========================================  ==========================================  ==========  ==========
 
-The same report on eco1d's final database gave each class a worst slack
-within 3.5 ps of eco1a's, some at other endpoints, but for two hold paths: core_clk register to register +2.4 ps (into
-``u_csr.replay_timeout_count[7]_reg/SI``) and SRAM inputs +2.6 ps (into
-``g_bank[6]`` ``wd_in[61]``).
+The figures of eco1a's final database, recorded here before, were within
+8.1 ps of these in every class (SRAM read setup +178.2 ps there).
 
-What limits each class, from the report's breakdown:
+What limits each class, from the report's breakdown of eco1e:
 
-* core_clk register to register, setup: 14 stages of logic (805.5 ps of
+* core_clk register to register, setup: 14 stages of logic (802.2 ps of
   cells, 40.3 ps of wire) from the deskew lock into a lane buffer's read
-  entry, with the capture clock 41.6 ps earlier than the launch clock.
+  entry, with the capture clock 41.7 ps earlier than the launch clock.
   The path of 1.0 (request_bank to selected_data[52], +71.4 ps) reads
   better in 1.1; no cell on it changed, and the cause was not traced.
 * core_clk register to register, hold: a scan-stitch path into the SI pin
-  of a new register, one flop to the next with 45.7 ps of data path
-  against 36.1 ps of clock skew. The SDFH cells' Liberty checks SI in
+  of a new register, one flop to the next with 46.0 ps of data path
+  against 37.3 ps of clock skew. The SDFH cells' Liberty checks SI in
   every mode.
-* SRAM read: the SRAM's clock-to-output (239.8 ps of the 739.3 ps data
+* SRAM read: the SRAM's clock-to-output (239.8 ps of the 747.4 ps data
   path at SS) and the replay buffer's read multiplexer.
 * SRAM inputs, setup: the chip enable's 9 stages against the SRAM's 50 ps
   setup. Hold: the SRAM's 50 ps hold on its write data, with the framer's
-  register 13.5 ps earlier on the clock tree than the SRAM pin.
+  register 23.3 ps earlier on the clock tree than the SRAM pin.
 * Port inputs and outputs: the specification's budgets (550 ps on
   stream_in and stream_out) and, at FF, the hold buffers on the lane data
   inputs.
@@ -538,40 +693,36 @@ What limits each class, from the report's breakdown:
 
 The items below are open.
 
-* Neither ECO run signs off. Routing and DRC fail on 122 misses in eco1a
-  and 121 in eco1d (corner spacing and end of line), and eco1d also misses
-  the goal of 2,000 nets rerouted (2,365). The router does not report
-  corner spacing against held wires, nor the corner of two VIA23
-  enclosures of section 3, and a pass that keeps nets as routed nets lets
-  it reroute nets far from the ECO. A pass that keeps only the nets near
-  its markers was not tried.
-* The checks of commit 7cd2c69, which judge every net that differs from the
-  1.0 database, ran on eco1d's database and on eco1a's route only. No
-  stage has run with them. With the wire signature that counts patches
-  they found all 121 of eco1d's sign-off misses (section 3).
-* Fixed wires stop the router with DRT-1231 in its third iteration
-  (section 3). Which nets to hold so that it does not stop is not known.
-* eco1d's database comes from a make run of four checks and a continuation
-  by hand with two script versions (section 1). No make run of the
-  committed recipe was run to its end, and the ECO stage took about 100
-  minutes against its goal of 30.
-* The ECO has no row in runs/signoff.csv, so its record check fails; a
-  failing run's record was not committed.
-* ``make signoff`` from a clean checkout was not run end to end at the
-  release commit. A clean clone of commit 2c2ddb8 beside the lock, with an
-  empty HOME, ran ``make signoff-1.0 NUM_CORES=8`` to ``SIGNOFF PASS
-  argyle_ser: 29 passed`` (lock and record passing) and all six own
-  scripts with fin2's figures, in 173 minutes. Its first start was killed
-  for memory in the route while trials ran beside it.
-* Held passes do not converge (trial p2), and the router's check in the
-  routing session itself misses markers (trial r2).
+* The ECO stage took 62.6 minutes in eco1e against its goal of 30
+  (section 4). The goal is not a sign-off figure, and the miss is listed
+  here. Each pass pays for pin access and two iterations over the whole
+  die; the passes were not shortened.
+* The route stops if a fixed net's old joint lies away from its pin's
+  access points on any pin other than one with an M2 shape. No such stop
+  was seen in trial j or in eco1e, but only the M2 pins were judged, by
+  the cell's pin shapes and not by each joint (section 3). The router has
+  no Tcl view of a pin's full list of access points, so the exact test was
+  not written.
+* Three markers between VIA12 and VIA23 enclosures, 8 by 18 nm apart,
+  were not reported by the router in two passes and went only after the
+  nets beside them were routed again (section 3). The router's own check
+  in a separate session is what finds them; it runs after each route.
+* A held net on an M2 pin that meets a changed net in a check loses its
+  1.0 wire, and so do the nets beside a repeated marker, a core_clk leaf
+  net among them in eco1e. Each is judged by sign-off as a rerouted net
+  (1,804 against 1,381 routed by the route).
 * The edit's pre-route repair sees hold misses on global-route
   parasitics that extraction does not show (-25.5 ps against +4.2 ps), so
   its hold repair cannot be judged there. The rounds after the route judge
   the extracted result.
 * cone_copy.py copies the 34 register inputs that Yosys did not prove equal
   within its limits as changed (all among the 64 CSR read-data inputs).
-* The 8.5 ps setup gain of 1.0's worst path in eco1a (section 5) was not
-  traced.
+* The setup gain of 1.0's worst path in the ECO runs (+71.4 to +83.1 ps
+  in eco1e) was not traced.
 * eco/repair_round.tcl repeats much of flow/eco.tcl, which stays as it is
   with the frozen 1.0 flow.
+* The release run reused the 1.0 stages of a clean clone of commit 2c2ddb8
+  and the ECO's synthesis and plan from commit 0d2f47c in the same clone
+  (section 1). A single ``make signoff`` from a clean checkout of the
+  release commit, 1.0 included, was not run; its 1.0 part takes about 175
+  minutes and the ECO part, with its synthesis and plan, about 150 more.

@@ -318,12 +318,32 @@ with taps, without the SRAMs.
      - 0 at the last check, 121 at sign-off's routing check, 28 in the deck's windows
      - 8,545
      - 54,908 (710 added, 399 removed)
+   * - j, ECO 1 route of eco1d's edit, nets near the open nets fixed and those on M2 pins held
+     - 59ff6e1 (scripts run from a copy)
+     - ECO route and three passes, each followed by the check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 44, 8, 3 and 0 at the checks (route 17.6 minutes at eight threads)
+     - not read
+     - not read
+   * - eco1e, ECO 1 release run on the rebuilt 1.0 database, release 1.1
+     - 25996c6
+     - GDS, full sign-off of 1.0 and of the ECO (SIGNOFF PASS for both)
+     - +83.1 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 at the last check and at sign-off
+     - 8,545
+     - 54,908 (710 added, 399 removed, 1,804 nets rerouted)
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
 (fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a to
-eco1d and trials t1, f1, r2, p2, p2b and p3 of ECO 1, with the worst path of each class of the 1.1
+eco1e and trials t1, f1, r2, p2, p2b, p3, a to i and j of ECO 1, with the worst path of each class of the 1.1
 database), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
