@@ -551,6 +551,15 @@ Routing misses at sign-off                 0                 0
 ECO stage, eight threads (goal 30 min)     none              62.6 minutes
 =========================================  ================  ================
 
+The hand-off views of 1.1 were built from eco1e's final database in the
+same clone by ``make eco1-views eco1-check-views`` (17.6 minutes), and
+all 55 items of the view check passed, among them::
+
+   PASS  hold_slack               3.912 ps, sign-off 3.912 ps, difference +0.000 ps (at most 0.5)
+   PASS  pin_sides_layers         854 pins on their specified edge, place and layer (east M4, north M5, south M5, west M4)
+   PASS  model_port_slacks        840 ports, worst setup difference +2.666 ps (scan_in[3], at most 5.0), hold +12.012 ps (scan_out[3], at most 25.0)
+   check_views: PASS, logs in build/reports/eco1/views
+
 The layout of eco1e's final database is in runs/eco1e_final.png. The
 runs before eco1e are kept below as they were recorded.
 
