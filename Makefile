@@ -55,6 +55,23 @@ VIEW_FILES      := $(SDC_FILES) flow/backend.mk flow/views.tcl
 
 copies = $(addprefix $(INPUTS)/,$(1))
 
+# A speed grade builds in its own folder (BUILD) from the patched sources
+# there and from its own copy of each file that its folder holds under the
+# checkout's path. Static patterns, so that a missing grade file stops
+# the build instead of letting the base grade's copy stand in.
+ifneq ($(GRADE),)
+GRADE_SOURCES := $(BUILD)/src
+GRADE_FILES   := $(patsubst $(GRADE)/%,%,$(shell find $(GRADE)/flow $(GRADE)/constraints -type f))
+
+$(patsubst rtl/%,$(INPUTS)/rtl/%,$(RTL_FILES)): $(INPUTS)/rtl/%.sv: $(GRADE_SOURCES)/rtl/%.sv FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(addprefix $(INPUTS)/,$(GRADE_FILES)): $(INPUTS)/%: $(GRADE)/% FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+endif
+
 $(INPUTS)/%: % FORCE
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
@@ -503,3 +520,9 @@ own-checks:
 # ----------------------------------------------------------------------
 
 include eco/eco1.mk
+
+# ----------------------------------------------------------------------
+# Speed grade 17 GBd, release 1.2
+# ----------------------------------------------------------------------
+
+include s17/grade.mk
