@@ -305,6 +305,8 @@ eco: $(FLOW_BUILD)/eco.odb
 
 ECO_ROUNDS := 1 2 3
 
+# A speed grade brings its own ECO stage (s17/grade.mk).
+ifeq ($(GRADE),)
 $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/routed.odb $(call copies,$(ECO_FILES))
 	cp $(FLOW_BUILD)/routed.odb $(RESULTS)/5_4_round0.odb
 	@input=$(abspath $(RESULTS))/5_4_round0.odb; \
@@ -329,6 +331,7 @@ $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/routed.odb $(call copies,$(ECO_FILES))
 	done; \
 	cmp -s $$input $(FLOW_BUILD)/eco.odb || cp $$input $(FLOW_BUILD)/eco.odb
 	touch $@
+endif
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.done ;
 
