@@ -280,3 +280,88 @@ are from the runs named in section 1.
      - ``+test=control_frames`` with lines of 1 to 300 words,
        ``+test=window``, ``+test=lock_mid``
      - pass
+
+
+Review of the speed grade plan
+==============================
+
+The plan of the faster speed grade, the function of release 1.1 built anew
+at a shorter ``core_clk`` period on the outline and pins of release 1.0, was
+read against the requirements and the released project. The review looked
+for faults at limits and mode changes, and against the budgets as the period
+moves from 1.000 ns. The grade was first planned at 1.125 GHz (18 GBd). Its
+four findings and their fixes are listed below with the test or run that
+covers each. Where that test or run has not yet been made, the result column
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The replay slots hold 72 frames of 60 core cycles, 4.32 us at 1.0 ns
+       but 3.84 us at 0.888 ns (18 GBd), against the specification's 4 us,
+       and the 2048 SRAM entries hold at most 73 slots. No sign-off check or
+       bench case measures the depth, so the grade would be signed off
+       while it misses the requirement.
+     - high
+     - The replay depth sets the grade's clock, at most 1.08 GHz. The grade
+       is 17 GBd, ``core_clk`` 1.0625 GHz (0.941 ns), where the 72 slots
+       hold 4.07 us. Every figure of the specification that follows from
+       the period is worked out again for the grade: the depth, the ACK
+       round-trip bound (2.03 us), the replay timer default (3.85 us) and
+       the quiet period (3.85 us against 2.14 us to cover).
+     - The table of both grades in the link layer specification, section
+       18.3, and the interface specification, section 11, and the
+       round-trip bound of each grade in the integration notes, section 5
+     - Figures stated. No run measures the depth, which rests on the
+       arithmetic of section 18.2.
+   * - S2
+     - The lock gains the grade's limits file, which a checkout of commit
+       25996c6 lacks, so a 5.5-hour ``make signoff`` there ends SIGNOFF
+       FAIL on the lock check of both configurations.
+     - high
+     - The limits file, copied from the lock unchanged, lands on main alone
+       first (commit 4b4b723). The release check of 1.1 runs from that
+       commit, whose 1.0 and ECO 1 inputs are those of 25996c6.
+     - The release check of 1.1 from commit 4b4b723, whose record goes in
+       runs/eco1_run.rst, section 1
+     - Running, no result yet.
+   * - S3
+     - The ECO's frozen exceptions and cone plan name cells of the 1.0
+       database (``_60615_``, ``place5562``), and the record check holds
+       figures only within 2%. An edit of flow/config.mk or constraints/
+       that moves 1.0 slightly renames cells and breaks the sign-off of
+       1.1, which shows only at the next 5.5-hour check.
+     - medium
+     - The grade has its own settings, constraints, make rules and source
+       patch in s17/ (s17/flow/config.mk, s17/constraints/func.sdc and
+       shift.sdc, s17/grade.mk, s17/design.patch) and its own build folder,
+       build/s17. Apart from the Makefile, no file that the 1.0 or ECO 1
+       stages read is edited, and the Makefile gains a GRADE switch whose
+       default leaves every input copy of the 1.0 stages unchanged.
+     - A make dry run of the 1.0 and ECO 1 stages that shows no input copy
+       changing
+     - Not yet run.
+   * - S4
+     - The locked bench sends NAK 1 4,080 ns after a core reset ends, about
+       when the quiet period of 4,096 cycles ends at 1.0 ns. At 0.941 ns the
+       quiet period ends at 3,854 ns, some 240 cycles before the NAK, and
+       the restart case still passes without testing its race.
+     - medium
+     - The restart case also runs at 1.0 ns on the grade's sources and
+       gate-level netlist, whose function is the same cycle for cycle, and
+       the weakness is listed (link layer specification, section 18.5).
+     - ``make s17-restart``, the restart case at 1.0 ns on the grade's
+       sources and final netlist
+     - Not yet run. Weakness listed.
+
+The review also noted that the acknowledgment latency report and the
+four-state check held a period of 1.0 ns in their text. When they run on the
+grade they are to take the period from the grade's settings.

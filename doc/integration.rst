@@ -27,7 +27,8 @@ so every stage of fin2 is that of 743a54b. Where fin2 gave no figure of its
 own, the figure of run fin1 (commit 398872b) is kept and named as fin1's.
 Section 9 gives the sign-off and what is open. The ports and their behaviour
 are specified in the Argyle-SER interface specification, and the design
-behind them in the Argyle-SER link layer specification.
+behind them in the Argyle-SER link layer specification. Section 10 gives the
+17 GBd speed grade, which keeps the die and the pins.
 
 
 Pin map
@@ -120,7 +121,8 @@ The lane clocks are constrained at the top of their spread, 4.938 ns. The
 spread takes the period down to 201.49 MHz (4.963 ns), which the lane
 elastic buffers absorb. The bench runs each lane clock with a triangular
 profile between the two periods. Setup uncertainty is 3% of each period and
-hold uncertainty 10 ps.
+hold uncertainty 10 ps. The 17 GBd grade runs ``core_clk`` at 0.941 ns with
+28.3 ps of setup uncertainty (section 10).
 
 Each clock has its own tree, so the block's registers see their clock later
 than its pin. The timing model (``make views``) is written with the trees
@@ -281,6 +283,38 @@ derives them. In ``func`` the scan ports are idle and keep 200 ps each way.
 fin2 every port met its budget in both modes at SS, TT and FF. The hold check
 from ``scan_in[0]`` to the first flop of chain 0, which missed by 2.4 ps at
 TT and 7.6 ps at FF in fin1, is closed (section 9).
+
+The display's deserializer, which drives the back channel, must also keep
+the ACK round trip within its bound. The round trip runs from the last symbol
+of a frame at ``dac_code`` to the frame's ACK applied inside the block, and
+its bound keeps a replay at the full eDP rate from losing frames. The bound is
+36 frame times in both grades and is given below, with the part of it spent
+inside the block from the ACK's last byte at ``bc_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 20 30
+
+   * - Grade
+     - ``core_clk``
+     - Round-trip bound
+     - Inside the block, at most
+     - Left for the line, the deserializer and the back channel
+   * - Base
+     - 1.000 ns
+     - 2.16 us
+     - 44.4 ns
+     - 2.116 us
+   * - 17 GBd
+     - 0.941 ns
+     - 2.03 us
+     - 44.05 ns
+     - 1.989 us
+
+The deserializer may hold an ACK back to acknowledge several frames at once,
+but only within this bound. Its other rules, among them that it sends an ACK
+only in answer to a good numbered frame, are in section 9.6 of the Argyle-SER
+link layer specification.
 
 
 Scan
@@ -449,3 +483,95 @@ power figure that passes through an SRAM rests on the typical view, and the
 block must be timed again when views of its own at each corner replace it.
 The timing model and the port budgets above are those of fin2, and the
 insertion delays of the table in section 3 are those of fin1.
+
+
+Speed grade 17 GBd
+==================
+
+The 17 GBd grade is the design of release 1.1 built anew with ``core_clk`` at
+1.0625 GHz. It keeps the function, ports, registers, outline and pins of
+release 1.1, so the die and the pin map of section 2 hold for it and the
+chip's floorplan needs no change between the grades. Its floorplan, power
+grid and scan are built by the same scripts.
+
+For the chip's integrator the grades differ in the core clock and in what
+follows from it. The figures that exist now are given below. Each comes from
+the specification's rules at the grade's period, as section 18 of the
+Argyle-SER link layer specification derives them, and none from a run of the
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base grade
+     - 17 GBd grade
+   * - ``core_clk`` period and setup uncertainty
+     - 1.000 ns, 30 ps
+     - 0.941 ns, 28.3 ps
+   * - Line rate at ``dac_code``
+     - 16 GBd
+     - 17 GBd
+   * - ACK round-trip bound, 36 frame times
+     - 2.16 us
+     - 2.03 us
+   * - Replay depth, 72 frames
+     - 4.32 us
+     - 4.07 us
+   * - Replay timer default, 4,096 core cycles
+     - 4.1 us
+     - 3.85 us
+   * - Quiet period after a core reset, 4,096 core cycles
+     - 4.1 us
+     - 3.85 us
+   * - NAK budget, 3 ``bc_clk`` cycles and 20 core cycles
+     - 58.4 ns
+     - 57.22 ns
+   * - Left in the block, ``stream_in`` and ``stream_out``
+     - 420 ps
+     - 362.7 ps
+   * - Left in the block, ``dac_code``
+     - 620 ps
+     - 562.7 ps
+   * - Scan ports in ``func``, each way
+     - 200 ps
+     - 188 ps
+
+The budgets that the neighbours must meet (section 5) are the same in both
+grades, and the time left inside the block for the ``core_clk`` ports
+shrinks with the period.
+
+The grade's timing model, port slacks, clock arrivals and power will come
+from its own sign-off run, which has not yet been made. The figures below
+are open until that run gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - 17 GBd grade
+   * - Timing model for the slow and fast corners (``make s17-views``)
+     - from the grade's sign-off run
+   * - Mean clock arrival at the port registers, each clock and corner
+     - from the grade's sign-off run
+   * - Port slack, each port group, both modes, SS, TT and FF
+     - from the grade's sign-off run
+   * - Setup and hold slack, both modes
+     - from the grade's sign-off run
+   * - Clock skew and insertion delay, each domain
+     - from the grade's sign-off run
+   * - Power and static IR drop
+     - from the grade's sign-off run
+   * - Acknowledgment latency at a frame boundary, RTL and final netlist
+     - from the grade's sign-off run
+   * - Gray pointer buses, delay and spread
+     - from the grade's sign-off run
+   * - Placed cells, SLVT share and scan chain lengths
+     - from the grade's sign-off run
+   * - Sign-off verdict
+     - from the grade's sign-off run
+
+The SRAM model of section 8 is the same in the grade, so its timing and
+power figures that pass through an SRAM will be estimates as well.

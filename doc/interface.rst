@@ -23,7 +23,7 @@ Bit 0 of every bus is the first in time. Every port is timed on the rising edge
 of its clock. Every input port is registered in its own clock right after its
 pin, and every output comes straight from a register. The design behind these
 ports is given in the Argyle-SER link layer specification, which this document
-cites by section.
+cites by section. Section 11 gives the 17 GBd speed grade.
 
 
 Ports
@@ -70,7 +70,7 @@ the value that an output takes while the logic behind it is in reset.
      - in
      - none
      - east, centre
-     - period 1.000 ns
+     - period 1.000 ns (0.941 ns in the 17 GBd grade)
      - none
    * - ``core_rst_n``
      - 1
@@ -687,7 +687,7 @@ loses no frame. Of that time, at most 44.4 ns pass from the ACK's last byte at
 ``bc_data`` to its application, and the rest belongs to the deserializer and
 the line. The derivation is in the Argyle-SER link layer specification,
 section 9.4, and the rules that the deserializer must keep are in its section
-9.6.
+9.6. In the 17 GBd grade the bound is 2.03 us (section 11).
 
 Overflow
 --------
@@ -859,3 +859,68 @@ A lane reset alone leaves the other lanes, the back channel and the line
 running. The deskew drops lock, the frame in progress is closed, and the line
 carries fill frames and replays until the deskew locks again. A back-channel
 reset alone loses the packets in flight and nothing else.
+
+
+
+Speed grades
+============
+
+The block is built in two speed grades, which differ only in the frequency
+of ``core_clk``. The 17 GBd grade keeps the function, ports, registers,
+outline and pins of release 1.1, so neither a register read nor the frame
+stream tells the grades apart. Every count of core cycles in this document
+holds for both grades. The times at the ports that follow from the period are
+given below, for the 17 GBd grade at its constrained period of 0.941 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 19 19
+
+   * - Figure
+     - Rule
+     - Base grade
+     - 17 GBd grade
+   * - ``core_clk``
+     - period
+     - 1.000 ns (1.000 GHz)
+     - 0.941 ns (1.0625 GHz)
+   * - Line rate at ``dac_code``
+     - 16 symbols a core cycle
+     - 16 GBd
+     - 17 GBd
+   * - Frame time at ``dac_code``
+     - 60 core cycles
+     - 60 ns
+     - 56.46 ns
+   * - Frames held for replay
+     - 72 frames, 4,320 core cycles
+     - 4.32 us
+     - 4.07 us
+   * - ACK round-trip bound (section 7.1)
+     - 36 frame times, 2,160 core cycles
+     - 2.16 us
+     - 2.03 us
+   * - ACK's last byte at ``bc_data`` to its application, at most
+     - 3 ``bc_clk`` and 6 core cycles
+     - 44.4 ns
+     - 44.05 ns
+   * - Replay timer at the reset value of REPLAY_TIMEOUT
+     - 256 x 16 = 4,096 core cycles
+     - 4.1 us
+     - 3.85 us
+   * - Quiet period after a core reset (section 7.3)
+     - 4,096 core cycles
+     - 4.1 us
+     - 3.85 us
+   * - NAK's last byte at ``bc_data`` to the first resent symbol at
+       ``dac_code``, at most
+     - 3 ``bc_clk`` and 20 core cycles
+     - 58.4 ns
+     - 57.22 ns
+
+The replay timer and the quiet period stay longer than what they must cover
+in both grades. The timer must outlast the round-trip bound and one frame
+(2.22 us and 2.09 us), and the quiet period the latest stale ACK or NAK
+(2.27 us and 2.14 us). The budgets of section 2 at the ports are the same in
+both grades. The derivations are in the Argyle-SER link layer specification,
+section 18.

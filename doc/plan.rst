@@ -16,7 +16,8 @@ Design overview and data flow
 Argyle-SER (``argyle_ser``) is the forward-channel link layer of an automotive
 PAM4 display serializer. It is one flat ASAP7 block of about 50,000 placed
 cells and eight SRAM macros, timed at 1.0 GHz at the SS corner (0.63 V,
-100 C). Both PHYs are outside the block.
+100 C). Both PHYs are outside the block. A 17 GBd speed grade builds the
+same design with a core clock of 1.0625 GHz (section 18).
 
 Four eDP lanes enter on the west edge. Each lane is decoded and descrambled in
 its own clock and crosses into the core clock through an elastic buffer. The
@@ -132,7 +133,8 @@ uncertainties below are the ones used by the constraints and the testbench.
      - east, beside ``bc_data``
 
 The lane period is the one at the top of the down-spread. Setup uncertainty is
-3% of each period.
+3% of each period. The 17 GBd grade runs ``core_clk`` at 0.941 ns with 28.3 ps
+of setup uncertainty and changes no other clock (section 18).
 
 Modes
 -----
@@ -669,7 +671,8 @@ for 72 slots.
    72 slots x 28 entries = 2016 entries of 2048
    72 frames x 60 ns     = 4.32 us of line time
 
-The 4.32 us exceed the specification's 4 us of frames. Slot s starts at entry
+The 4.32 us exceed the specification's 4 us of frames, and so do the 4.07 us
+of the 17 GBd grade (section 18). Slot s starts at entry
 28s, and entry e of it is at address 28s + e, with bank = address[10:8] and
 row = address[7:0]. A frame is therefore read from one bank at a time, or from
 two where its slot crosses a bank boundary. The framer forms 28s as
@@ -812,8 +815,9 @@ A replay without loss at the full eDP rate therefore holds for U = 36 frames.
 U is the ACK round trip (from the last symbol of a frame at ``dac_code`` to its
 ACK applied in ``link_ctrl``) measured in frame times, so the round trip is
 bounded at 36 x 60 ns = 2.16 us. The deserializer must meet that bound,
-although the slots hold 4.32 us of frames. The window limit defaults to 36. It
-can be set from 1 to 71, and writes outside that range are clamped. Its
+although the slots hold 4.32 us of frames. In the 17 GBd grade the bound is
+the same 36 frame times, 2.03 us (section 18.4). The window limit defaults to
+36. It can be set from 1 to 71, and writes outside that range are clamped. Its
 maximum of 71 leaves one slot for the frame that the framer is filling.
 
 A line that ends part-way through a frame closes a short frame, so a line can
@@ -850,7 +854,8 @@ transit adds the back-channel latency.
 
 The margin is 1.8 us, and the quiet period starts only when the reset is
 released, which adds the length of the reset itself. A power of two keeps the
-counter a plain 12-bit count.
+counter a plain 12-bit count. Section 18.4 gives the sum for the 17 GBd
+grade.
 
 At the end of the quiet period ``link_ctrl`` asks the framer for the restart
 frame (type restart, seq 0, count 0, slot 0). Until the restart frame is
@@ -882,9 +887,10 @@ follows.
 4. It may hold a pending ACK back to acknowledge several frames at once, but
    the ACK must still be applied within the round-trip bound of 2.16 us,
    counted from the last symbol at ``dac_code`` of the newest frame that it
-   acknowledges. The quiet period covers that bound with 1.8 us to spare. An
-   ACK held past the end of the quiet period would acknowledge the next
-   restart frame before that frame was received (counterexample 4).
+   acknowledges. The quiet period covers that bound with 1.8 us to spare
+   (2.03 us and 1.7 us in the 17 GBd grade). An ACK held past the end of the
+   quiet period would acknowledge the next restart frame before that frame
+   was received (counterexample 4).
 
 A deserializer that cannot keep rule 2 needs a packet type of its own for the
 restart acknowledgment.
@@ -1082,6 +1088,8 @@ the DAC pins, for a NAK that arrives at a frame boundary.
 ::
 
    3 x 12.8 ns + 20 x 1.0 ns = 58.4 ns
+
+In the 17 GBd grade the budget is 57.22 ns (section 18.4).
 
 The stages of the RTL are given below, counted from the ``bc_clk`` edge that
 launches the last byte to the ``core_clk`` edge that puts symbol 0 of the
@@ -2080,3 +2088,184 @@ back, applied to a copy of the model and run with ``model/run.sh``.
      - A NAK that names sent_end, the frame after the last one sent, is
        accepted.
      - slot computed for the NAK does not hold the named frame
+
+
+Speed grade 17 GBd
+==================
+
+Scope
+-----
+
+The 17 GBd speed grade is release 1.1 built anew with ``core_clk`` at
+1.0625 GHz, which carries 16 symbols a cycle at 17 GBd. Its constraints use a
+period of 0.941 ns, 1/1.0625 GHz rounded down to the picosecond, and a setup
+uncertainty of 28.3 ps, 3% of the period rounded up. The hold uncertainty of
+10 ps, the lane clocks, ``bc_clk`` and the ``shift`` mode are those of the
+base grade.
+
+The grade keeps the function of release 1.1 cycle for cycle, and its ports,
+registers, outline and pins. The RTL and the register space, ID included,
+are those of release 1.1, the die is 202.122 x 134.730 um, and the pins are
+placed by the same scripts. The synthesis clock, the constraints and the
+sign-off configuration are the grade's own. They are kept in s17/ and
+``signoff/argyle_ser_s17.toml``, and the grade builds in build/s17 from the
+sources that ``make s17-sources`` writes there.
+
+Period and replay depth
+-----------------------
+
+The replay depth sets the shortest period of a grade. The specification
+asks the replay buffer to hold the last 4 us of frames. The 2048 SRAM entries
+hold 72 slots of 28 entries (section 8), and 72 frames of 60 core cycles
+last 4,320 core cycles, so
+
+::
+
+   4320 x period >= 4000 ns,  so  period >= 0.926 ns  (at most 1.08 GHz)
+
+At 1.0625 GHz the slots hold 4.07 us of frames. An 18 GBd grade at
+1.125 GHz would hold 3.84 us, and 73 slots, the most that 2048 entries hold,
+would still give only 3.89 us there.
+
+Figures of the two grades
+-------------------------
+
+The figures of this specification that follow from the ``core_clk`` period
+are given below for both grades. Counts in cycles are those of the RTL,
+which both grades share. The 17 GBd column uses the constrained period of
+0.941 ns, which is 0.02% shorter than 1/1.0625 GHz and so errs on the safe
+side of every comparison in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Figure
+     - Rule
+     - Base grade, 1.000 ns
+     - 17 GBd grade, 0.941 ns
+   * - Line rate at ``dac_code``
+     - 16 symbols a core cycle
+     - 16 GBd (32 Gbps)
+     - 17 GBd (34 Gbps)
+   * - Line frame
+     - 60 core cycles
+     - 60 ns
+     - 56.46 ns
+   * - Replay depth, at least 4 us
+     - 72 frames of 60 core cycles
+     - 4.32 us
+     - 4.07 us
+   * - ACK round-trip bound
+     - 36 frame times, 2,160 core cycles
+     - 2.16 us
+     - 2.03 us
+   * - Replay timer default
+     - 256 x 16 = 4,096 core cycles
+     - 4.1 us
+     - 3.85 us
+   * - What the replay timer must outlast
+     - Round-trip bound and one frame, 2,220 core cycles
+     - 2.22 us
+     - 2.09 us
+   * - Quiet period after a core reset
+     - ``QUIET_CYCLES`` = 4,096 core cycles
+     - 4.1 us
+     - 3.85 us
+   * - What the quiet period must outlast
+     - Round-trip bound, 8 ``bc_clk`` cycles and 5 core cycles
+     - 2.27 us
+     - 2.14 us
+   * - NAK budget
+     - 3 ``bc_clk`` cycles and 20 core cycles
+     - 58.4 ns
+     - 57.22 ns
+   * - NAK path of the RTL, worst case
+     - 3 ``bc_clk`` cycles and 16 core cycles
+     - 54.4 ns
+     - 53.46 ns
+   * - ACK path from the last byte to its application, worst case
+     - 3 ``bc_clk`` cycles and 6 core cycles
+     - 44.4 ns
+     - 44.05 ns
+   * - eDP share of the payload capacity
+     - 25.92 Gbps against 54 words a frame
+     - 90% of 28.8 Gbps
+     - 85% of 30.6 Gbps
+   * - Tokens a core cycle
+     - 25.92 Gbps of 32-bit tokens
+     - 0.81
+     - 0.76
+   * - Left in the block, ``stream_in`` and ``stream_out``
+     - Period less uncertainty and 550 ps
+     - 420 ps
+     - 362.7 ps
+   * - Left in the block, ``dac_code``
+     - Period less uncertainty and 350 ps
+     - 620 ps
+     - 562.7 ps
+   * - Scan ports in ``func``, each way
+     - A fifth of the period
+     - 200 ps
+     - 188 ps
+
+Each time in the 17 GBd column is still longer than what it must cover,
+and each budget still exceeds the path that it bounds. The derivations
+follow.
+
+Bounds at the grade's period
+----------------------------
+
+The ACK round-trip bound stays at 36 frame times. The eDP payload rate does
+not change, and a frame of the grade lasts 56.46 ns, so the lanes fill
+56.46 / 66.7 = 0.85 frame in each frame time instead of 0.9. The sum of
+section 9.4 becomes
+
+::
+
+   U + 0.85 (U + 1) + 1 <= 72,  so  U <= 70.15 / 1.85 = 37.9
+
+Thirty-six frames therefore replay without loss with more room than in the
+base grade, and WINDOW_LIMIT keeps its default of 36. In time the bound is
+36 x 56.46 ns = 2.03 us, which the deserializer must meet in this grade, with
+every other rule of section 9.6 unchanged.
+
+The replay timer's default of 4,096 cycles lasts 3.85 us, which is longer than
+the round-trip bound and one frame, 2.09 us, so an ACK on its way still never
+causes a resend. The quiet period of 4,096 cycles must outlast the latest stale
+ACK or NAK, as section 9.5 derives. Its sum at the grade's period is below.
+
+::
+
+   round-trip bound                          2032.6 ns
+   packet on the back channel, 5 x 12.8 ns     64 ns
+   bc_rx and bc_fifo write, 3 x 12.8 ns        38.4 ns
+   synchronizer, read and decode, 5 cycles      4.7 ns
+   total                                     2139.7 ns  <  3854.3 ns
+
+The margin is 1.71 us, against 1.83 us in the base grade. The back-channel
+part of the sum is counted in ``bc_clk`` cycles, which do not shorten with the
+core period.
+
+The NAK budget is 3 x 12.8 ns + 20 x 0.941 ns = 38.4 + 18.82 = 57.22 ns. The
+path of section 12 is counted in cycles and does not change. It takes 3
+``bc_clk`` cycles plus the synchronizer phase plus 15 core cycles, at most
+52.52 ns, and 53.46 ns with a synchronizer that resolves a cycle late. That
+leaves 4 core cycles (3.76 ns), as in the base grade.
+
+The lane rate does not change either, so an entry reaches each ``lane_fifo``
+every 5.25 core cycles instead of 4.94, and the line buffer reaches at most
+7 + 62 x 0.762 = 54.2 tokens while a control frame is built, against 57.2.
+Every buffer sized from the token rate has more room than in the base grade.
+
+Restart case at the grade's period
+----------------------------------
+
+The bench's restart case sends NAK 1 4,080 ns after a core reset ends. At
+1.0 ns that is just before the quiet period ends, while the restart frame is
+built and not yet sent. At 0.941 ns the quiet period ends at 3,854 ns, about
+240 cycles before the NAK, so the case passes without testing that race. The
+restart case therefore also runs at 1.0 ns on the grade's sources and
+gate-level netlist, whose function is the same cycle for cycle
+(``make s17-restart``). That run has not yet been made, and the weakness
+stays listed in the design review.
