@@ -8,8 +8,8 @@
 # The netlist defaults to the flow's final one. SEEDS lists the bench
 # seeds; LOGS names a folder of earlier run transcripts (rtl.seedN.log
 # and netlist.seedN.log, or .txt) to report on without simulating.
-# DESIGN_JSON names the RTL and bench (design.json by default), REPORT
-# the report file.
+# DESIGN_JSON names the RTL, the bench and core_clk's period (design.json
+# by default), REPORT the report file.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -34,6 +34,25 @@ fail() {
 }
 
 command -v python3 > /dev/null || fail "no python3 on PATH"
+
+# ----------------------------------------------------------------------
+# Core clock period
+# ----------------------------------------------------------------------
+
+# The bench runs, and the budget is judged, at the period of the design
+# given; the bench's own default of 1 ns never stands in for it.
+[ -r "$design_json" ] || fail "no $design_json"
+core_period=$(python3 - "$design_json" << 'EOF'
+import json
+import sys
+
+clocks = [clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"]
+period = clocks[0]["period_ns"]
+if len(clocks) != 1 or isinstance(period, bool) or not isinstance(period, (int, float)) or not period > 0:
+    raise ValueError(period)
+print(float(period))
+EOF
+) || fail "cannot read core_clk's period_ns from $design_json"
 
 # ----------------------------------------------------------------------
 # Simulations
@@ -61,7 +80,7 @@ simulate() {
   local name=$1
   local seed=$2
   local log=$work/$name.seed$seed.log
-  timeout 600 "$work/$name/obj/bench" +test=workload +period_ns=1 +seed=$seed > "$log" 2>&1
+  timeout 600 "$work/$name/obj/bench" +test=workload +period_ns=$core_period +seed=$seed > "$log" 2>&1
   local status=$?
   [ $status -eq 124 ] && fail "the $name run with seed $seed timed out after 600 s (log $log)"
   [ $status -ne 0 ] && fail "the $name run with seed $seed ended with status $status (log $log)"
@@ -71,7 +90,7 @@ if [ -z "$logs" ]; then
   for tool in verilator yosys timeout; do
     command -v $tool > /dev/null || fail "no $tool on PATH"
   done
-  for file in "$design_json" tests/nak_latency_probe.sv tests/clock_gate_cells.sv scripts/cell_models.sh; do
+  for file in tests/nak_latency_probe.sv tests/clock_gate_cells.sv scripts/cell_models.sh; do
     [ -r "$file" ] || fail "no $file"
   done
   [ -r "$netlist" ] || fail "no netlist $netlist"
@@ -137,16 +156,23 @@ fi
 # Stages and figures
 # ----------------------------------------------------------------------
 
-python3 - "$logs" "$report" "$rtl_text" "$netlist_text" "$simulator_text" << 'EOF'
+python3 - "$logs" "$report" "$rtl_text" "$netlist_text" "$simulator_text" "$core_period" "$design_json" << 'EOF'
+import decimal
 import glob
 import os
 import re
 import sys
 
-logs, report_path, rtl_text, netlist_text, simulator_text = sys.argv[1:6]
+logs, report_path, rtl_text, netlist_text, simulator_text, given_period, design_json = sys.argv[1:8]
 bc_period = 12.8
-core_period = 1.0
-budget = 3 * bc_period + 20 * core_period
+budget = 3 * bc_period + 20 * float(given_period)
+
+# The bench's clock takes each half period to the nearest ps, so at
+# 0.941 ns it runs at 0.942 ns; the runs are measured at that period and
+# judged against the budget at the given one.
+half_ps = (decimal.Decimal(given_period) * 500).quantize(1, rounding=decimal.ROUND_HALF_UP)
+core_period = float(half_ps) / 500
+given_period = float(given_period)
 points = ["launch", "byte", "entry", "write", "sync", "decode", "check", "apply", "read", "bank",
           "word", "coded", "symbols"]
 
@@ -233,8 +259,8 @@ def read_run(path):
         stop("no BENCH PASS in %s" % path)
     if setting is None:
         stop("no test settings line in %s" % path)
-    if abs(setting[1] - core_period) > 1e-6:
-        stop("%s ran at a core period of %.3f ns, the specification's is %.3f ns" % (path, setting[1], core_period))
+    if abs(setting[1] - given_period) > 1e-6:
+        stop("%s ran at a core period of %.3f ns, %s gives %.3f ns" % (path, setting[1], design_json, given_period))
     if not samples:
         stop("no NAK latency sample in %s" % path)
     if figure is None:
@@ -319,6 +345,12 @@ for seed in seeds:
 # ----------------------------------------------------------------------
 
 
+# A period or budget to the ps, with no trailing zeros past the first decimal
+def ns_text(value):
+    text = ("%.3f" % value).rstrip("0")
+    return text + "0" if text.endswith(".") else text
+
+
 def cycles_text(row):
     bc = (row["times"]["write"] - row["times"]["launch"]) / bc_period
     core = (row["boundary"] - bc * bc_period) / core_period
@@ -334,7 +366,12 @@ lines = [
     "measured: bc_clk edge that launches the last NAK byte onto bc_data to the core_clk edge that puts",
     "          symbol 0 of the resent start word on dac_code",
     "at a boundary: the measured latency less the core cycles that the applied NAK waited for a frame boundary",
-    "budget: 3 bc_clk + 20 core cycles = %.1f ns (bc_clk %.1f ns, core_clk %.1f ns)" % (budget, bc_period, core_period),
+    "budget: 3 bc_clk + 20 core cycles = %s ns (bc_clk %.1f ns, core_clk %s ns)" % (ns_text(budget), bc_period,
+                                                                                   ns_text(given_period)),
+] + ([] if core_period == given_period else [
+    "bench clock: core_clk runs at %s ns, each half period rounded to the ps; cycles are counted at that period" %
+    ns_text(core_period),
+]) + [
     "",
     "Samples of the bench's sweep, RTL",
     "",
@@ -363,7 +400,7 @@ lines.append("%-44s %10.1f %10.1f" % ("worst at a frame boundary, ns", worst["rt
                                         worst["netlist"][2]["boundary"]))
 lines.append("%-44s %10s %10s" % ("the same in bc_clk + core cycles", cycles_text(worst["rtl"][2]),
                                     cycles_text(worst["netlist"][2])))
-lines.append("%-44s %10.1f %10.1f" % ("budget, ns", budget, budget))
+lines.append("%-44s %10s %10s" % ("budget, ns", ns_text(budget), ns_text(budget)))
 lines.append("%-44s %10.1f %10.1f" % ("margin, ns", budget - worst["rtl"][2]["boundary"],
                                         budget - worst["netlist"][2]["boundary"]))
 
@@ -396,7 +433,8 @@ lines += [
 with open(report_path, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
-print("%s  nak_latency  worst at a frame boundary %.1f ns RTL, %.1f ns netlist (%s cycles) against %.1f ns" %
-      (verdict, worst["rtl"][2]["boundary"], worst["netlist"][2]["boundary"], cycles_text(worst["rtl"][2]), budget))
+print("%s  nak_latency  worst at a frame boundary %.1f ns RTL, %.1f ns netlist (%s cycles) against %s ns" %
+      (verdict, worst["rtl"][2]["boundary"], worst["netlist"][2]["boundary"], cycles_text(worst["rtl"][2]),
+       ns_text(budget)))
 sys.exit(0 if verdict == "PASS" else 1)
 EOF

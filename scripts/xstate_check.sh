@@ -6,8 +6,8 @@
 
 # Usage: scripts/xstate_check.sh rtl|netlist [bench patch]
 # The netlist is build/flow/synth.v unless NETLIST names another, and the
-# RTL that of design.json unless DESIGN_JSON names another; REPORT names
-# the report file.
+# RTL and core_clk's period those of design.json unless DESIGN_JSON names
+# another; REPORT names the report file.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -40,6 +40,24 @@ done
 [ -r tests/xstate_tb.sv ] || fail "no bench tests/xstate_tb.sv"
 
 # ----------------------------------------------------------------------
+# Core clock period
+# ----------------------------------------------------------------------
+
+# RTL and netlist alike run at the period of the design given
+[ -r "$design_json" ] || fail "no $design_json"
+core_period=$(python3 - "$design_json" << 'EOF'
+import json
+import sys
+
+clocks = [clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"]
+period = clocks[0]["period_ns"]
+if len(clocks) != 1 or isinstance(period, bool) or not isinstance(period, (int, float)) or not period > 0:
+    raise ValueError(period)
+print("%.3f" % period)
+EOF
+) || fail "cannot read core_clk's period_ns from $design_json"
+
+# ----------------------------------------------------------------------
 # Bench, optionally patched
 # ----------------------------------------------------------------------
 
@@ -61,7 +79,6 @@ write_sram_model "$models" "$work/fakeram_256x64.v" \
 sources=()
 case $source_kind in
   rtl)
-    [ -r "$design_json" ] || fail "no $design_json"
     mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
       || fail "cannot read the file list of $design_json"
     for file in "${sources[@]}"; do
@@ -100,7 +117,7 @@ if [ $status -ne 0 ]; then
   fail "Icarus cannot compile the $source_kind (exit $status): ${first:-see $work/compile.log}"
 fi
 
-timeout 900 vvp -n "$work/xstate.vvp" > "$work/run.log" 2>&1
+timeout 900 vvp -n "$work/xstate.vvp" +period_ns=$core_period > "$work/run.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "simulation timed out after 900 s (log $work/run.log)"
 [ $status -ne 0 ] && fail "simulation exit status $status (log $work/run.log)"
@@ -111,11 +128,14 @@ status=$?
 
 declare -A unknown
 cycles=""
+period=""
 release=""
 done_line=""
 unknown_first=()
 while IFS= read -r line; do
   case $line in
+    "PERIOD core_clk "*)
+      read -r _ _ period _ <<< "$line" ;;
     "RELEASE "*)
       release=${line#RELEASE } ;;
     "UNKNOWN "*)
@@ -138,6 +158,7 @@ while IFS= read -r line; do
   esac
 done < "$work/run.log"
 
+[ "$period" = "$core_period" ] || fail "the bench ran core_clk at '$period' ns, $design_json gives $core_period ns (log $work/run.log)"
 [ -n "$done_line" ] || fail "the bench did not finish (log $work/run.log)"
 for port in dac_code stream_out scan_out; do
   [ -n "${unknown[$port]:-}" ] || fail "no result for $port in $work/run.log"
@@ -154,7 +175,7 @@ done
   echo "simulator: $(iverilog -V 2>&1 | head -1), four-state"
   echo "models: kit fakeram_256x64 with whole-word writes; netlist runs use the kit cell models with 50 ps flop outputs"
   [ -n "$patch" ] && echo "bench patch: $patch"
-  echo "resets released by $release, then $cycles core_clk cycles checked"
+  echo "resets released by $release, then $cycles core_clk cycles of $core_period ns checked"
   echo
   echo "Control outputs are every output port: none has a valid qualifier, so"
   echo "each bit reaches the neighbour in every cycle."

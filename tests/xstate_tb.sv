@@ -7,7 +7,6 @@
 
 module xstate_tb;
 
-  localparam real CORE_PERIOD  = 1.000;
   localparam real LANE_PERIOD  = 4.938;
   localparam real BC_PERIOD    = 12.800;
 
@@ -65,9 +64,18 @@ module xstate_tb;
   // Clocks
   // ----------------------------------------------------------------------
 
+  // The period is that of the design under test, given by the run
+  real core_period;
+
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = !core_clk;
+    if (!$value$plusargs("period_ns=%f", core_period) || !(core_period > 0.0)) begin
+      $display("NO PERIOD core_clk");
+      $finish;
+    end else begin
+      $display("PERIOD core_clk %0.3f ns", core_period);
+      forever #(core_period / 2) core_clk = !core_clk;
+    end
   end
 
   initial begin
@@ -181,7 +189,7 @@ module xstate_tb;
     // release.
     checking = 1'b1;
     repeat (CHECK_CYCLES) @(posedge core_clk);
-    #(CORE_PERIOD / 2 + 0.01);
+    #(core_period / 2 + 0.01);
 
     $display("RESULT dac_code   unknown_cycles %0d of %0d", unknown_cycles[0], cycle);
     $display("RESULT stream_out unknown_cycles %0d of %0d", unknown_cycles[1], cycle);
