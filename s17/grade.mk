@@ -67,6 +67,29 @@ s17-restart: $(S17_SOURCES)/design.json
 	  scripts/restart_case.sh $(S17_RESTART_NETLIST)
 
 # ----------------------------------------------------------------------
+# Where a database stands at the grade's period
+# ----------------------------------------------------------------------
+
+# Slack totals by class and the worst core_clk endpoints, each mode and
+# corner in a session of its own. By default the final database of 1.1,
+# which gave the grade's plan (runs/s17_run.rst, section 2).
+S17_PLAN_ODB     ?= $(BUILD)/eco1/final.odb
+S17_PLAN_SPEF    ?= $(BUILD)/eco1/flow/results/asap7/argyle_ser/base/6_final.spef
+S17_PLAN_REPORTS ?= $(S17)/reports/plan
+
+.PHONY: s17-plan-report
+s17-plan-report:
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    ODB=$(S17_PLAN_ODB) SPEF=$(S17_PLAN_SPEF) SDC=s17/constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	      REPORT=$(S17_PLAN_REPORTS)/$${mode}_$$corner.txt \
+	      openroad -exit -no_init -threads $(OWN_THREADS) scripts/grade_plan_report.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------
 # ECO stage of the grade
 # ----------------------------------------------------------------------
 
