@@ -39,6 +39,14 @@ $(addprefix s17-,$(S17_STAGES)): s17-%: $(S17_SOURCES)/design.json
 s17-check-views: $(S17_SOURCES)/design.json
 	$(S17_MAKE) check-views SIGNOFF_REPORT=$(S17)/signoff/argyle_ser_s17/report.json
 
+# The grade is a drop-in for 1.1: its abstract's pins against those of the
+# 1.1 views (make eco1-views), or of another LEF given here
+S17_PIN_REFERENCE ?= $(BUILD)/eco1/views/argyle_ser.lef
+
+.PHONY: s17-compare-pins
+s17-compare-pins:
+	$(PYTHON_EXE) scripts/compare_lef_pins.py $(S17_PIN_REFERENCE) $(S17)/flow/views/argyle_ser.lef
+
 # ----------------------------------------------------------------------
 # Sign-off and own scripts
 # ----------------------------------------------------------------------
