@@ -61,7 +61,7 @@ copies = $(addprefix $(INPUTS)/,$(1))
 # the build instead of letting the base grade's copy stand in.
 ifneq ($(GRADE),)
 GRADE_SOURCES := $(BUILD)/src
-GRADE_FILES   := $(patsubst $(GRADE)/%,%,$(shell find $(GRADE)/flow $(GRADE)/constraints -type f))
+GRADE_FILES   := $(patsubst $(GRADE)/%,%,$(shell find $(GRADE)/flow $(GRADE)/constraints $(GRADE)/eco -type f))
 
 $(patsubst rtl/%,$(INPUTS)/rtl/%,$(RTL_FILES)): $(INPUTS)/rtl/%.sv: $(GRADE_SOURCES)/rtl/%.sv FORCE
 	@mkdir -p $(@D)

@@ -106,13 +106,15 @@ s17-plan-report:
 # rounds are ECO 1's, which route only the nets of new and resized cells
 # and then run the router's check until it finds no marker against the
 # held wires. The cells of the routed database keep their size and place
-# in slew and setup repair; hold repair adds buffers.
+# in setup repair, slew is repaired by split loads (s17/eco/slew_round.tcl)
+# and hold repair adds buffers.
 ifneq ($(GRADE),)
 S17_ECO_ROUNDS  := 1 2 3
 S17_ECO_CHECKS  := 1 2 3 4 5 6 7 8 9 10
 S17_ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/argyle_ser/base
 S17_ECO_FILES   := flow/backend.mk flow/extract.tcl flow/clock_report.tcl eco/repair_round.tcl \
-                   eco/route.tcl eco/check_route.tcl eco/incremental_route.tcl eco/database_cells.tcl
+                   eco/slew_round.tcl eco/route.tcl eco/check_route.tcl eco/incremental_route.tcl \
+                   eco/database_cells.tcl
 
 # The shell variable input names the database of the round's route, and
 # then the result of the check's passes.
@@ -152,7 +154,7 @@ $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/routed.odb $(call copies,$(S17_ECO_FILES))
 	    ARGYLE_EXTRACT_ODB=$$input \
 	    ARGYLE_EXTRACT_SPEF=$(abspath $(RESULTS))/5_4_round$$round.spef || exit 1; \
 	  rm -f $(RESULTS)/5_4_round$$round.status; \
-	  $(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/eco/repair_round.tcl RUN_LOG_NAME_STEM=5_4_repair_$$round \
+	  $(BACKEND) run RUN_SCRIPT=$(abspath $(INPUTS))/eco/slew_round.tcl RUN_LOG_NAME_STEM=5_4_repair_$$round \
 	    ARGYLE_ECO_ROUND=$$round ARGYLE_ECO_EDIT=$$edit \
 	    ARGYLE_ECO_INPUT_ODB=$$input \
 	    ARGYLE_ECO_SPEF=$(abspath $(RESULTS))/5_4_round$$round.spef \
