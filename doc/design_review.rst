@@ -330,9 +330,10 @@ says so.
      - The limits file, copied from the lock unchanged, lands on main alone
        first (commit 4b4b723). The release check of 1.1 runs from that
        commit, whose 1.0 and ECO 1 inputs are those of 25996c6.
-     - The release check of 1.1 from commit 4b4b723, whose record goes in
-       runs/eco1_run.rst, section 1
-     - Running, no result yet.
+     - The release check of 1.1, run rel11, from a clean clone of commit
+       4b4b723 (runs/eco1_run.rst, section 1)
+     - pass: SIGNOFF PASS for both configurations, the lock check
+       included, with every figure equal to release 1.1's
    * - S3
      - The ECO's frozen exceptions and cone plan name cells of the 1.0
        database (``_60615_``, ``place5562``), and the record check holds
@@ -346,9 +347,10 @@ says so.
        build/s17. Apart from the Makefile, no file that the 1.0 or ECO 1
        stages read is edited, and the Makefile gains a GRADE switch whose
        default leaves every input copy of the 1.0 stages unchanged.
-     - A make dry run of the 1.0 and ECO 1 stages that shows no input copy
-       changing
-     - Not yet run.
+     - ``make`` of the final stamps of 1.0 and ECO 1 in run rel11's clone,
+       fast-forwarded to commit 9895613 (runs/eco1_run.rst, section 1)
+     - pass: no stage redone, every database as the release check wrote
+       it
    * - S4
      - The locked bench sends NAK 1 4,080 ns after a core reset ends, about
        when the quiet period of 4,096 cycles ends at 1.0 ns. At 0.941 ns the
