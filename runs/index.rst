@@ -338,13 +338,34 @@ with taps, without the SRAMs.
      - 0 at the last check and at sign-off
      - 8,545
      - 54,908 (710 added, 399 removed, 1,804 nets rerouted)
+   * - rel11, release check of 1.1 from a clean clone
+     - 4b4b723
+     - GDS, full sign-off of 1.0 and of the ECO (SIGNOFF PASS for both)
+     - +83.1 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 at sign-off
+     - 8,545
+     - 54,908, as eco1e
+   * - s17a, 17 GBd grade at 941 ps, clean clone
+     - 65f674c, 9895613
+     - GDS, full sign-off failed on equivalence (scan restitching fault)
+     - +70.3 (sign-off, SS, 941 ps)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 at the router and the deck
+     - 8,509
+     - 54,491 (2,131 hold buffers)
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
 (fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a to
 eco1e and trials t1, f1, r2, p2, p2b, p3, a to i and j of ECO 1, with the worst path of each class of the 1.1
-database), hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
+database, and rel11), s17_run.rst (the grade's plan and run s17a),
+hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
 check_floorplan_macro_in_channel.rst. Runs that are not flow runs have

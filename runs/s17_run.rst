@@ -188,3 +188,163 @@ These figures are of 1.1's database, placed and sized for 1,000 ps. The
 grade's own build re-synthesizes and places at 941 ps, and its figures
 will differ. The TT corner, setup at FF and hold at SS were not timed here,
 and sign-off was not run.
+
+3. Changes from 1.0 and their reasons
+-------------------------------------
+
+Placement, the clock trees and routing ran with 1.0's settings, since the
+grade's own placement and global route met the period with room (section
+4) and no report called for another setting. Two changes were made to the
+ECO stage, each for a reason from a run.
+
+The 1.0 ECO stage routes the whole die again after any edit (52.6 minutes
+in run fin2). The grade's rounds are those of ECO 1 (eco/repair_round.tcl
+and its route and check), which route only the nets of new and resized
+cells and then run the router's check until it finds no marker against
+the held wires. The cells of the routed database keep their size and
+place in setup repair, and hold repair adds buffers.
+
+ECO 1's round repairs slew with repair_design, which sees no extracted
+parasitics and repaired nothing in run s17a's first ECO attempt::
+
+   eco1: round 1, setup 70.3 ps, hold -8.5 ps, 11 slew and 0 capacitance misses
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The eleven pins are scan enable loads of one net, net5726, driven by a
+BUFx24 with 53 loads across the FIR, at 321 to 327 ps against 320 ps at
+SS. The global route's repair had seen this net under its 15% margin.
+Round 2 then found the same misses with no cell to change, and the
+router stopped on an empty net list (DRT-0626), which failed the stage.
+s17/eco/slew_round.tcl runs ECO 1's round with slew repaired by split
+loads. Each net with a slew miss gives its loads over 85% of the limit to
+a new buffer placed among them::
+
+   slew_round: net5726, 23 loads over 272 ps to a BUFx12f at 145.99 67.63 um
+
+Round 2 found no miss (section 4).
+
+4. Runs
+-------
+
+Run s17a is the first build of the grade. A clone of commit 65f674c beside
+the lock, with an empty build folder and an empty HOME, ran ``make s17-grt
+NUM_CORES=8``. Its stages through the global route gave the same databases
+as a build of the same inputs in the work tree at commit 93fa9ab, but for
+the source paths that synthesis writes into the netlist. The clone was
+then fast-forwarded to commit 803f838 and ran ``make s17-signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record``, whose ECO stage failed on slew
+(section 3), and to commit 9895613, where the same target built the ECO
+stage and final database and ran the sign-off and the own scripts. The
+grade's detailed route ran beside the ECO route of the release check of
+1.1 (runs/eco1_run.rst, section 1), with the grade's processes marked to
+be killed first on a shortage of memory. The machine's use peaked at
+42.1 GB of 47 GB.
+
+The table below gives the figures of each stage. Timing is at SS for
+setup and FF for hold, with the grade's constraints, ideal clocks at
+placement, global-route parasitics at the global route and extracted
+parasitics after routing.
+
+======================  ==============  ==============  ==============  ==============  ==============
+Figure                  Placement       Global route    Routed          ECO round 2     Sign-off
+======================  ==============  ==============  ==============  ==============  ==============
+Setup, func (ps)        +91.6           +39.2           +70.3           +70.3           +70.3
+Hold, func (ps)         not timed       +10.0           -8.5            +5.6            +5.6
+Slew misses             not read        0               11              0               0
+Overflow                not routed      0               none            none            none
+Placed cells            50,380          54,488          54,488          54,491          54,491
+SLVT share              7.20%           9.27%           9.27%           9.27%           9.27%
+Utilization             51.69%          53.97%          53.97%          53.97%          53.97%
+======================  ==============  ==============  ==============  ==============  ==============
+
+Hold repair added 1,954 buffers after the clock tree, 175 at the global
+route and 2 in the ECO round, 2,131 in all. The ECO stage took 3,163 s,
+most of it in three passes of the router's check, whose markers repeated
+on one net. The detailed route took 67 minutes and ended with no marker.
+Setup at sign-off is better than at the global route, whose parasitic
+estimate was pessimistic here as in 1.0's runs.
+
+5. Sign-off of run s17a
+-----------------------
+
+The sign-off of run s17a failed::
+
+   SIGNOFF FAIL argyle_ser_s17 (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failure has one cause. The rtl and equiv checks found four
+registers whose next states differ from the RTL and from the synthesized
+netlist::
+
+   4 of 10541 registers' next states differ from the RTL: u_bc_rx.byte_count[0], u_bc_rx.byte_one[6], u_bc_rx.byte_three[6], u_bc_rx.byte_two[6]
+
+The gate-level runs on the final netlist fail, since the back channel
+misreads bit 6 of its bytes and with it the ACKs (``BENCH FAIL: restart
+frame sent again``), and power and IR drop, which take their activity from
+the workload on the final netlist, could not run. The synthesized netlist
+passes all twelve runs.
+
+The fan-in of ``u_bc_rx.byte_count[0]_reg`` was written from the
+database of each stage. It is right after scan stitching and wrong from
+the clock tree stage on, where the input of buffer wire5691, which drives
+bit 6 of ``u_bc_rx.data_register`` to the byte decoder and, through two
+more buffers, to ``scan_out[4]``, moved from ``u_bc_rx.data_register[6]``
+to ``u_bc_fifo.g_row[7].row_data[7]``::
+
+   scanned:  BUFx6f_ASAP7_75t_R wire5691 (.A(_07083_),
+   cts:      BUFx6f_ASAP7_75t_R wire5691 (.A(_07075_),
+
+flow/scan_reorder.tcl restitches each chain after the tree and joins its
+new last flop to the input of the first buffer on the way back from
+scan_out. It walked back through wire5691, whose output also has
+functional loads, and moved that buffer to the new tail of chain 4. The
+1.0 build has no such buffer on a chain's tail and its equivalence passes
+(run rel11). The grade has its own copy of the script
+(s17/flow/scan_reorder.tcl), which stops at a net with any load besides
+the scan path. The 1.0 script stays as it is, since 1.0 and 1.1 are built
+with it.
+
+Timing, layout and every other check passed, as the figures below show.
+
+=================================  ======================================
+Figure                             Run s17a, sign-off
+=================================  ======================================
+Setup, func SS / TT / FF (ps)      +70.3 / not read / +257.9
+Setup, shift SS (ps)               +317.4
+Hold, func FF / TT / SS (ps)       +5.6 / +16.2 / +19.2
+core_clk skew, port window (ps)    46.1, 14.3
+Router and DRC markers             0, 0
+Clock trees (own script)           56.9 ps skew, 275.7 ps insertion
+Gray buses (own script)            158.6 ps worst, 51.9 ps spread
+=================================  ======================================
+
+6. Open items
+-------------
+
+* The grade is not signed off. Its next run rebuilds from the clock tree
+  stage with the grade's scan_reorder.tcl. That stage was rerun with it
+  in the work tree at commit a267296, on the same scanned database: wire5691
+  keeps ``u_bc_rx.data_register[6]`` as its input, and the fan-in of the
+  four registers above equals that of the scanned database. Only these
+  four cones were compared; the whole netlist is judged by the next
+  sign-off. The own NAK script failed on s17a's final netlist with the
+  same ``BENCH FAIL`` as the gate-level runs, and the scan shift
+  simulation passed through all 16 chains. Power, IR drop, the hand-off views, the pin comparison with
+  1.1, the restart case on the final netlist and the grade's row in
+  runs/signoff.csv wait for that run.
+* flow/scan_reorder.tcl of 1.0 carries the fault that section 5 traces.
+  It does not act on the 1.0 database, whose sign-off equivalence passes,
+  and the file stays unchanged with the frozen 1.0 flow.
+* The ECO stage's check passes take most of its 3,163 s. The repair round
+  crashes the router (DRT-0626) when a miss is left and no cell changed,
+  which fails the stage as it should but with the router's message.
+* The locked bench judges the NAK latency against 58.4 ns, looser than
+  the grade's 57.22 ns, which only the own NAK script holds. The bench's
+  restart case no longer tests its race at 0.941 ns, which only ``make
+  s17-restart`` covers at 1.0 ns, and two faults of the quiet period
+  (NAKs not dropped, 4,000 cycles instead of 4,096) pass every run of the
+  bench at both periods. The bench runs the grade at 0.942 ns, since it
+  rounds each half period to the picosecond.
+* The own NAK and four-state scripts share their work folders with 1.0's
+  (build/nak_latency, build/xstate). The view SDC's header names
+  constraints/func.sdc, which in the grade's build is the copy of
+  s17/constraints/func.sdc.
