@@ -362,7 +362,11 @@ says so.
        the weakness is listed (link layer specification, section 18.5).
      - ``make s17-restart``, the restart case at 1.0 ns on the grade's
        sources and final netlist
-     - Not yet run. Weakness listed.
+     - The restart case at 1.0 ns passed on the grade's sources and
+       synthesized netlist. On run s17a's final netlist it failed, with
+       the scan restitching fault of that run (runs/s17_run.rst, section
+       5), so the run on a final netlist is still to come. Weakness
+       listed.
 
 The review also noted that the acknowledgment latency report and the
 four-state check held a period of 1.0 ns in their text. When they run on the

@@ -326,8 +326,9 @@ Gray buses (own script)            158.6 ps worst, 51.9 ps spread
   keeps ``u_bc_rx.data_register[6]`` as its input, and the fan-in of the
   four registers above equals that of the scanned database. Only these
   four cones were compared; the whole netlist is judged by the next
-  sign-off. The own NAK script failed on s17a's final netlist with the
-  same ``BENCH FAIL`` as the gate-level runs, and the scan shift
+  sign-off. The own NAK script and ``make s17-restart`` failed on s17a's
+  final netlist with the same ``BENCH FAIL`` as the gate-level runs
+  (restart frame sent again after ACK 0), and the scan shift
   simulation passed through all 16 chains. Power, IR drop, the hand-off views, the pin comparison with
   1.1, the restart case on the final netlist and the grade's row in
   runs/signoff.csv wait for that run.
