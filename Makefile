@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all model sim synth outline floorplan place check-floorplan placed-db place-report \
         floorplan-picture \
-        scan check-scan cts grt route eco final gds views signoff signoff-1.0 FORCE
+        scan check-scan cts grt route eco final gds views signoff FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -55,17 +55,40 @@ VIEW_FILES      := $(SDC_FILES) flow/backend.mk flow/views.tcl
 
 copies = $(addprefix $(INPUTS)/,$(1))
 
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+# The frozen RTL and bench are locked, so each release applies its
+# changes to a copy under $(BUILD)/src: ECO 1's REPLAY_TIMEOUTS (release
+# 1.1), then the input-register resets and the replay timer of release
+# 1.2 with their bench cases.
+SOURCES      := $(BUILD)/src
+BASE_PATCHES := eco/rtl.patch eco/tb.patch patches/rtl.patch patches/tb.patch
+
+.PHONY: sources
+sources: $(SOURCES)/design.json
+
+ifeq ($(GRADE),)
+$(SOURCES)/design.json: $(RTL_FILES) $(wildcard tb/*.sv) design.json doc/interface.rst \
+                        $(BASE_PATCHES) eco/apply.sh
+	eco/apply.sh $(SOURCES) $(BASE_PATCHES)
+endif
+
+$(SOURCES)/rtl/%.sv: $(SOURCES)/design.json ;
+
+# A static pattern, so that a missing patched file stops the build
+# instead of letting the checkout's frozen copy stand in
+$(patsubst rtl/%,$(INPUTS)/rtl/%,$(RTL_FILES)): $(INPUTS)/rtl/%.sv: $(SOURCES)/rtl/%.sv FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
 # A speed grade builds in its own folder (BUILD) from the patched sources
 # there and from its own copy of each file that its folder holds under the
 # checkout's path. Static patterns, so that a missing grade file stops
 # the build instead of letting the base grade's copy stand in.
 ifneq ($(GRADE),)
-GRADE_SOURCES := $(BUILD)/src
-GRADE_FILES   := $(patsubst $(GRADE)/%,%,$(shell find $(GRADE)/flow $(GRADE)/constraints $(GRADE)/eco -type f))
-
-$(patsubst rtl/%,$(INPUTS)/rtl/%,$(RTL_FILES)): $(INPUTS)/rtl/%.sv: $(GRADE_SOURCES)/rtl/%.sv FORCE
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+GRADE_FILES := $(patsubst $(GRADE)/%,%,$(shell find $(GRADE)/flow $(GRADE)/constraints $(GRADE)/eco -type f))
 
 $(addprefix $(INPUTS)/,$(GRADE_FILES)): $(INPUTS)/%: $(GRADE)/% FORCE
 	@mkdir -p $(@D)
@@ -93,7 +116,7 @@ $(INPUTS)/rtl.list: FORCE
 model:
 	model/run.sh
 
-sim:
+sim: $(SOURCES)/design.json
 	signoff run signoff/argyle_ser.toml --only design,bench --out $(BUILD)/sim
 
 # ----------------------------------------------------------------------
@@ -430,19 +453,7 @@ check-views:
 # the main figures.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 first, then ECO 1 on its database (eco/eco1.mk); each is
-# signed off with its own configuration and own scripts. The ECO's folder
-# is written out, since eco/eco1.mk, which names it, is included below and
-# a prerequisite is expanded where it stands.
-signoff: $(FLOW_BUILD)/final.odb $(BUILD)/eco1/final.odb
-	@status=0; \
-	signoff run signoff/argyle_ser.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/argyle_ser || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	exit $$status
-
-# 1.0 alone
-signoff-1.0: $(FLOW_BUILD)/final.odb
+signoff: $(FLOW_BUILD)/final.odb $(SOURCES)/design.json
 	@status=0; \
 	signoff run signoff/argyle_ser.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/argyle_ser || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -462,7 +473,7 @@ signoff-1.0: $(FLOW_BUILD)/final.odb
 OWN_THREADS     := 3
 OWN_REPORTS     ?= $(BUILD)/reports
 XSTATE_SOURCE   ?= rtl
-XSTATE_DESIGN   ?= design.json
+XSTATE_DESIGN   ?= $(SOURCES)/design.json
 XSTATE_NETLIST  ?= $(FLOW_BUILD)/synth.v
 GRAY_BUS_ODB    ?= $(FLOW_BUILD)/final.odb
 GRAY_BUS_SPEF   ?= $(RESULTS)/6_final.spef
@@ -475,13 +486,13 @@ CELL_MIX_ODB    ?= $(FLOW_BUILD)/placed.odb
 SCAN_NETLIST    ?= $(RESULTS)/6_final.v
 SCAN_CHAINS     ?= $(FLOW_BUILD)/scan_chains_cts.txt
 NAK_NETLIST     ?= $(RESULTS)/6_final.v
-NAK_DESIGN      ?= design.json
+NAK_DESIGN      ?= $(SOURCES)/design.json
 
 .PHONY: xstate gray-bus-report path-class-report clock-tree-report nak-latency-report \
         cell-mix-report scan-shift-sim own-checks
 
 # The RTL by default; XSTATE_SOURCE=netlist simulates build/flow/synth.v
-xstate:
+xstate: $(XSTATE_DESIGN)
 	NETLIST=$(XSTATE_NETLIST) DESIGN_JSON=$(XSTATE_DESIGN) REPORT=$(OWN_REPORTS)/xstate.txt \
 	  scripts/xstate_check.sh $(XSTATE_SOURCE)
 
@@ -499,7 +510,7 @@ clock-tree-report:
 	ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) REPORT=$(OWN_REPORTS)/clock_tree.txt \
 	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/clock_tree_report.tcl
 
-nak-latency-report:
+nak-latency-report: $(NAK_DESIGN)
 	DESIGN_JSON=$(NAK_DESIGN) REPORT=$(OWN_REPORTS)/nak_latency.txt scripts/nak_latency_report.sh $(NAK_NETLIST)
 
 cell-mix-report:
@@ -517,12 +528,6 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
-
-# ----------------------------------------------------------------------
-# ECO 1, release 1.1
-# ----------------------------------------------------------------------
-
-include eco/eco1.mk
 
 # ----------------------------------------------------------------------
 # Speed grade 17 GBd, release 1.2

@@ -48,8 +48,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Mode
 # ----------------------------------------------------------------------
 
-# Shift mode: every scan flop takes its scan input, clock gates open
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flop takes its scan input. scan_en is held at
+# the scan flops' SE pins, not at its port, since OpenSTA passes no clock
+# edge through an ICG whose SE is held at 1 and would leave every register
+# behind a clock gate untimed. The clock gates' SE pins are timed from
+# the port (scan section below).
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 # Shift mode: reset synchronizers bypassed, resets straight from the ports
 set_case_analysis 1 [get_ports test_mode]
 
@@ -109,6 +113,14 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} clock $chain_clocks {
   set_input_delay  {*}$chain_clock -min 0    [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_clock -max 2000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$chain_clock -min 0    [get_ports "scan_out\[$chain\]"]
+}
+
+# scan_en reaches the clock gates of every domain, so the tester's budget
+# holds against each clock.
+foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk bc_clk} {
+  set scan_enable_clock [at_mean_arrival $clock]
+  set_input_delay {*}$scan_enable_clock -add_delay -max 2000 [get_ports scan_en]
+  set_input_delay {*}$scan_enable_clock -add_delay -min 0    [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------

@@ -74,16 +74,21 @@ proc scan_pin_point {port} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# The input of the first buffer on the way back from scan_out[k]
+# The input of the first buffer on the way back from scan_out[k] that
+# serves the scan path alone. A buffer whose output also has functional
+# loads belongs to the last flop's logic and stays with it.
 proc scan_out_input {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set input ""
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isInputSignal]} { incr sinks }
     }
+    if {$sinks != 1} break
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
     set input [$driver findITerm A]
     set net [$input getNet]

@@ -18,13 +18,6 @@ read_sdc $::env(ARGYLE_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every register behind a clock gate untimed. scan_en is
-# therefore held at the scan flops' SE pins instead of at the port.
-unset_case_analysis [get_ports scan_en]
-set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -10,7 +10,7 @@
 S17          := $(BUILD)/s17
 S17_SOURCES  := $(S17)/src
 S17_RESULTS  := $(S17)/flow/results/asap7/argyle_ser/base
-S17_PATCHES  := eco/rtl.patch eco/tb.patch eco/interface.patch s17/design.patch
+S17_PATCHES  := $(BASE_PATCHES) s17/design.patch
 S17_MAKE     := $(MAKE) --no-print-directory GRADE=s17 BUILD=$(S17)
 
 S17_STAGES   := synth floorplan place check-floorplan place-report floorplan-picture scan check-scan \

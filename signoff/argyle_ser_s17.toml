@@ -100,6 +100,12 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
+# scan_en is timed in shift only, at the clock gates, against each clock
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
 # ----------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------
@@ -126,11 +132,12 @@ gated_by = ["g_lane[*].u_lane_fifo.read_side_reset_reg", "u_bc_fifo.read_side_re
 reason   = "Gray-coded write pointers, one bit changing a write; the read side's retimed reset clears the second stage"
 
 # Synthesis merges the top bit of the binary read count with the equal
-# top bit of its Gray code, so the binary register launches that bit.
+# top bit of its Gray code, so the binary register launches that bit and
+# no other.
 [[crossing]]
 scheme = "synchroniser"
-from     = ["g_lane[*].u_lane_fifo.read_binary[*]_reg", "g_lane[*].u_lane_fifo.read_gray[*]_reg",
-            "u_bc_fifo.read_binary[*]_reg", "u_bc_fifo.read_gray[*]_reg"]
+from     = ["g_lane[*].u_lane_fifo.read_binary[4]_reg", "g_lane[*].u_lane_fifo.read_gray[*]_reg",
+            "u_bc_fifo.read_binary[3]_reg", "u_bc_fifo.read_gray[*]_reg"]
 gated_by = ["g_lane[*].u_lane_fifo.u_read_reset.peer_side_reset_reg", "g_lane[*].u_lane_fifo.u_write_reset.peer_reset_reg",
             "u_bc_fifo.u_read_reset.peer_side_reset_reg", "u_bc_fifo.u_write_reset.peer_reset_reg"]
 reason   = "Gray-coded read pointers, one bit changing a read; the write side's retimed resets clear the second stage"
