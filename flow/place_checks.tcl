@@ -16,8 +16,10 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # The flow runs func. shift.sdc is read on top of it last, where it
-# redefines every clock, delay and case value that func.sdc sets.
+# redefines every clock, delay and case value that func.sdc sets but the
+# case on scan_en, which shift holds at the scan flops' SE pins instead.
 check_sdc $::env(ARGYLE_FUNC_SDC)
 check_constrained func
+unset_case_analysis [get_ports scan_en]
 check_sdc $::env(ARGYLE_SHIFT_SDC)
 check_constrained shift

@@ -3,7 +3,7 @@
 # 17 GBd speed grade, core_clk at 941 ps
 # ----------------------------------------------------------------------
 
-# Included by the Makefile. The grade builds the sources of release 1.1
+# Included by the Makefile. The grade builds the sources of release 1.2
 # through the 1.0 stages, in a folder of its own, with its own settings
 # and constraints (s17/flow, s17/constraints). Each s17-X target runs the
 # 1.0 target X there.
@@ -19,7 +19,7 @@ S17_STAGES   := synth floorplan place check-floorplan place-report floorplan-pic
 .PHONY: s17-sources $(addprefix s17-,$(S17_STAGES)) s17-check-views s17-signoff s17-own-checks s17-restart
 
 # ----------------------------------------------------------------------
-# Sources of release 1.1 at the grade's period
+# Sources of release 1.2 at the grade's period
 # ----------------------------------------------------------------------
 
 s17-sources: $(S17_SOURCES)/design.json
@@ -39,9 +39,9 @@ $(addprefix s17-,$(S17_STAGES)): s17-%: $(S17_SOURCES)/design.json
 s17-check-views: $(S17_SOURCES)/design.json
 	$(S17_MAKE) check-views SIGNOFF_REPORT=$(S17)/signoff/argyle_ser_s17/report.json
 
-# The grade is a drop-in for 1.1: its abstract's pins against those of the
-# 1.1 views (make eco1-views), or of another LEF given here
-S17_PIN_REFERENCE ?= $(BUILD)/eco1/views/argyle_ser.lef
+# The grade is a drop-in for the base grade: its abstract's pins against
+# those of the base grade's views (make views), or of another LEF given here
+S17_PIN_REFERENCE ?= $(BUILD)/flow/views/argyle_ser.lef
 
 .PHONY: s17-compare-pins
 s17-compare-pins:
@@ -79,10 +79,11 @@ s17-restart: $(S17_SOURCES)/design.json
 # ----------------------------------------------------------------------
 
 # Slack totals by class and the worst core_clk endpoints, each mode and
-# corner in a session of its own. By default the final database of 1.1,
-# which gave the grade's plan (runs/s17_run.rst, section 2).
-S17_PLAN_ODB     ?= $(BUILD)/eco1/final.odb
-S17_PLAN_SPEF    ?= $(BUILD)/eco1/flow/results/asap7/argyle_ser/base/6_final.spef
+# corner in a session of its own. By default the base grade's final
+# database; the grade's plan was made on that of release 1.1
+# (runs/s17_run.rst, section 2).
+S17_PLAN_ODB     ?= $(FLOW_BUILD)/final.odb
+S17_PLAN_SPEF    ?= $(RESULTS)/6_final.spef
 S17_PLAN_REPORTS ?= $(S17)/reports/plan
 
 .PHONY: s17-plan-report
