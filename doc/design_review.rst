@@ -315,7 +315,7 @@ says so.
        is 17 GBd, ``core_clk`` 1.0625 GHz (0.941 ns), where the 72 slots
        hold 4.07 us. Every figure of the specification that follows from
        the period is worked out again for the grade: the depth, the ACK
-       round-trip bound (2.03 us), the replay timer default (3.85 us) and
+       round-trip bound (2.03 us), the replay timer default (3.86 us) and
        the quiet period (3.85 us against 2.14 us to cover).
      - The table of both grades in the link layer specification, section
        18.3, and the interface specification, section 11, and the

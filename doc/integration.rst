@@ -312,9 +312,10 @@ inside the block from the ACK's last byte at ``bc_data``.
      - 1.989 us
 
 The deserializer may hold an ACK back to acknowledge several frames at once,
-but only within this bound. Its other rules, among them that it sends an ACK
-only in answer to a good numbered frame, are in section 9.6 of the Argyle-SER
-link layer specification.
+but only within this bound. It sends an ACK only in answer to a good numbered
+frame, and must answer every good duplicate with an ACK of the newest frame
+that it has received in order. These and its other rules are in section 9.6
+of the Argyle-SER link layer specification.
 
 
 Scan
@@ -401,9 +402,10 @@ level, and the chip's grid and the block's grid share that limit, since their
 drops add. In fin2 the sign-off found 9.0 mV from the M7 pins to the cell
 rails, at 56.5 mW from the activity of the sustained workload at TT. That is
 1.29% of the 0.70 V at which the sign-off analyses the grid, and 1.43% of the
-0.63 V SS supply. Of the 18.9 mV that 3% allows at 0.63 V, the chip's grid
-may therefore drop up to 9.9 mV on the way to the block's M7 pins. The drop
-is 9.0 mV on VSS and 5.9 mV on VDD, as in fin1.
+0.63 V SS supply. The chip's share is therefore 9.9 mV at 0.63 V, for its
+grid down to the block's M7 pins. That is the 18.9 mV that 3% allows at
+0.63 V less the block's 9.0 mV. The drop is 9.0 mV on VSS and 5.9 mV on VDD,
+as in fin1.
 
 The worst points were not read from fin2. In fin1 the
 worst VSS point was at a ``core_clk`` tree buffer near (74.1, 23.2) um, and
@@ -519,9 +521,9 @@ grade.
    * - Replay depth, 72 frames
      - 4.32 us
      - 4.07 us
-   * - Replay timer default, 4,096 core cycles
+   * - Replay timer default, 4,098 core cycles
      - 4.1 us
-     - 3.85 us
+     - 3.86 us
    * - Quiet period after a core reset, 4,096 core cycles
      - 4.1 us
      - 3.85 us

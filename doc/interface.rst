@@ -168,7 +168,9 @@ line bit 40n + b. A symbol is in the order abcdeifghj with a first. The
 receiver searches every bit offset p from 0 to 9 for K28.5 of either
 disparity, and locks at the first one found. Symbol m then occupies line bits
 10m + p to 10m + p + 9. While locked, four consecutive words that each hold a
-code or disparity error drop lock, and the search starts again.
+code or disparity error drop lock, and the search starts again. The fourth of
+them still reaches the deskew as valid with its error flag, so it is counted in
+LANE_ERRORS like the three before it when it is taken in a locked column.
 
 The symbols are decoded with the standard 8b/10b tables and running disparity.
 The control symbols below have a meaning, and other K codes are carried and
@@ -217,16 +219,21 @@ lane is reset. The deskew locks when all four lanes are valid and hold a BS or
 SR at the same column, and absorbs up to 16 symbols of skew between lanes. Its
 rules are given in the Argyle-SER link layer specification, section 5.
 
-Once locked, the payload consists of the D columns of active lines. An active
-line starts after a column of four BE symbols and ends at the next column of
-four BS or SR symbols. The column after a BS or SR column is VB-ID, and bit 0
-of lane 0's byte set in it marks vertical blanking, so that the next line
-starts a picture. A payload word holds lane L's byte at bits [8L+7:8L].
-Blanking and its content never reach a frame, and outside active lines a column
-of D symbols or of one other K code on all lanes is ignored. A column that
-mixes K and D symbols, or mixes K codes, drops lock and ends the line. A word
-with a code or disparity error is counted in LANE_ERRORS and its bytes are used
-as decoded.
+Once locked, the payload consists of every D column of an active line, since
+no stuffing is removed. An active line starts after a column of four BE
+symbols and ends at the next column of four BS or SR symbols. The column after
+a BS or SR column is VB-ID, and bit 0 of lane 0's byte set in it marks
+vertical blanking, so that the next line starts a picture. A payload word holds
+lane L's byte at bits [8L+7:8L]. Blanking and its content never reach a frame,
+and outside active lines a column of D symbols is ignored. A column of one
+other K code on all lanes is ignored wherever it appears, and an active line
+goes on after it. A column that mixes K and D symbols, or mixes K codes, drops
+lock and ends the line. A word with a code or disparity error is counted in
+LANE_ERRORS and its bytes are used as decoded.
+
+While every ACK is applied within the round-trip bound (section 7.1), every
+line whose horizontal blanking lasts at least 54 columns (216 byte times) is
+carried whole. With shorter blanking, lines may be lost.
 
 
 Back channel
@@ -411,7 +418,7 @@ whatever its data).
      - REPLAY_TIMEOUTS
      - RC
      - 0
-     - [15:0] replays started by the replay timer, from release 1.1
+     - [15:0] replay timer timeouts not dropped, from release 1.1
    * - 0x10
      - FFE_PRE
      - RW
@@ -445,9 +452,10 @@ NAK or a timeout until the scheduler has caught up with the highest frame sent.
 STATUS bit 7 and TAP_STATUS bit 0 both show the tap engine's ready flag.
 
 REPLAY_TIMEOUTS is present from release 1.1. In release 1.0 the address 0x0B
-is unlisted, so it reads 0 and ignores writes. It counts every timeout that
-starts a replay (section 7.1), and a timeout dropped for an ACK or NAK is not
-counted. The count is made in the core cycle after the one in which the
+is unlisted, so it reads 0 and ignores writes. It counts every timeout of the
+replay timer that is not dropped for an ACK or NAK (section 7.1), also one
+that comes while a replay from base is due and its first frame is not yet
+taken. The count is made in the core cycle after the one in which the
 timeout is applied, as NAK_COUNT counts in the cycle after the one in which
 the NAK is applied. A write in that later cycle clears the register and the
 count is lost (section 9).
@@ -506,10 +514,13 @@ The start word has the fields below.
      - 00 fill, 01 data, 10 control, 11 restart
    * - [18]
      - line_start
-     - The first payload word is the first of a line
+     - In a data frame, 1 when the first payload word is the first of a
+       line, and 0 when the frame starts a picture. 0 in fill, control and
+       restart frames.
    * - [19]
      - picture_start
-     - The first payload word is the first of a picture
+     - In a data frame, 1 when the first payload word is the first of a
+       picture. 0 in fill, control and restart frames.
    * - [25:20]
      - count
      - Valid payload words, 0 to 54
@@ -614,8 +625,10 @@ Any FFE change, by a WRITE or a TAP packet, makes the tap engine compute a new
 set into shadow registers. Every accepted write or TAP update is a change, also
 when the saturated value equals the old one. TAP_STATUS bit 0 is set when the
 set is complete, 4 x (``FIR_TAPS`` - 3) + 6 cycles after the change reaches
-the tap engine, which is 30 cycles at 9 taps. The new set becomes active at the
-next frame of any type whose start word reaches the FIR. The codes of that
+the tap engine, which is 30 cycles at 9 taps. A TAP packet reaches the tap
+engine one core cycle after it is taken from the back-channel buffer, and a
+WRITE to an FFE register two core cycles after. The new set becomes active at
+the next frame of any type whose start word reaches the FIR. The codes of that
 start word's 16 symbols and of every later symbol use the new taps, and every
 earlier code uses the old ones. TAP_STATUS bit 0 then clears.
 
@@ -689,11 +702,16 @@ acknowledged, otherwise a fill frame. A frame in flight is always finished.
 4. An ACK or NAK outside the window is counted in WINDOW_ERRORS and ignored.
 
 5. While CONTROL bit 0 is set, the replay timer counts core cycles while any
-   frame sent is not acknowledged. It is cleared when an ACK or NAK is
-   applied. 16 x REPLAY_TIMEOUT + 1 cycles after it starts, every frame not
-   acknowledged is resent from base, the timeout counts in REPLAY_TIMEOUTS
-   and the timer starts again. A timeout in the cycle in which an ACK or NAK
-   is applied is dropped and not counted.
+   frame sent is not acknowledged. It is cleared in the cycle in which the
+   scheduler takes the first unacknowledged frame, in the cycle of every
+   applied ACK or NAK and in the cycle of its own timeout. Its timeout comes
+   16 x REPLAY_TIMEOUT + 2 cycles after the last cycle that cleared it, with
+   a REPLAY_TIMEOUT of 0 taken as 1. Every frame not acknowledged is then
+   resent from base, and the timeout counts in REPLAY_TIMEOUTS. While a frame
+   stays unacknowledged, one timeout therefore follows another every
+   16 x REPLAY_TIMEOUT + 2 cycles, 18 at a REPLAY_TIMEOUT of 0 or 1 and 4,098
+   at the reset value. A timeout in the cycle in which an ACK or NAK is
+   applied is dropped and not counted.
 
 The ACK of a frame must be applied within 2.16 us (36 frame times) of the
 frame's last symbol at ``dac_code``, so that a replay at the full eDP rate
@@ -776,9 +794,11 @@ and the testbench accepts either.
      - The control frame goes first.
    * - ACK and NAK in one packet
      - The ACK is applied first, and the NAK is checked against the window
-       that the ACK left. A NAK that does not lie beyond an accepted ACK is
-       counted in WINDOW_ERRORS, and both halves outside the window count
-       two.
+       that the ACK left. After an accepted ACK, a NAK that does not lie
+       beyond it is counted in WINDOW_ERRORS. An ACK outside the window
+       leaves the window unchanged, so a NAK in it is applied. WINDOW_ERRORS
+       and NAK_COUNT then count one each, and the replay starts. Both halves
+       outside the window count two.
    * - ACK for frames that a replay has not yet resent
      - The replay skips them and continues after the ACK's number.
    * - NAK during a replay
@@ -793,7 +813,7 @@ and the testbench accepts either.
        that reaches the FIR, whether that is the resent frame or another.
    * - ACK or NAK in the cycle in which the replay timer expires
      - The ACK or NAK is applied, the timeout is dropped without a count in
-       REPLAY_TIMEOUTS, and the timer starts again from 0.
+       REPLAY_TIMEOUTS, and the ACK or NAK clears the timer (section 7.1).
    * - FFE change while the tap engine computes
      - The computation restarts with the new values.
    * - FFE change while a computed set waits for its swap
@@ -919,9 +939,9 @@ given below, for the 17 GBd grade at its constrained period of 0.941 ns.
      - 44.4 ns
      - 44.05 ns
    * - Replay timer at the reset value of REPLAY_TIMEOUT
-     - 256 x 16 = 4,096 core cycles
+     - 256 x 16 + 2 = 4,098 core cycles
      - 4.1 us
-     - 3.85 us
+     - 3.86 us
    * - Quiet period after a core reset (section 7.3)
      - 4,096 core cycles
      - 4.1 us

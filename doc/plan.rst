@@ -437,7 +437,8 @@ deskew locks.
 
 After lock is lost, each lane first empties its buffer before it searches.
 Entries written before an overflow or before a reset of another lane could
-otherwise align with newer ones.
+otherwise align with newer ones. The line after a loss of lock may be lost as
+well, and the lines after it are carried.
 
 While locked, a column is consumed when every lane has a symbol. The deskew
 treats each column as given below.
@@ -456,10 +457,12 @@ treats each column as given below.
    * - All BE
      - An active line starts.
    * - All D in an active line
-     - A data token. The first of a line is a line start, or a picture start
-       if the last VB-ID had bit 0 set.
-   * - All D, or one other K code on all lanes, outside an active line
+     - A data token, since no stuffing is removed. The first of a line is a
+       line start, or a picture start if the last VB-ID had bit 0 set.
+   * - All D outside an active line
      - Ignored, so blanking content never reaches a frame.
+   * - One other K code on all lanes, inside or outside an active line
+     - Ignored, and an active line goes on.
    * - Any other column, such as mixed K and D, different K codes, or an
        entry with ``gap`` set or ``valid`` clear
      - Lock is lost, with an end token if a line was active.
@@ -749,9 +752,11 @@ is counted in WINDOW_ERRORS and ignored.
    NAK_COUNT counts every accepted NAK.
 
 3. In an ACK+NAK packet the ACK is applied first, and the NAK is checked
-   against the window that the ACK leaves, so the NAK is accepted only beyond
-   an accepted ACK. WINDOW_ERRORS counts one for each half outside the window,
-   and two when both halves are.
+   against the window that the ACK leaves, so after an accepted ACK the NAK
+   is accepted only beyond it. An ACK outside the window leaves the window
+   unchanged, so a NAK in it is applied, counts in NAK_COUNT and starts the
+   replay. WINDOW_ERRORS counts one for each half outside the window, and two
+   when both halves are.
 
 Several updates of next_send can fall in one cycle. They take effect in the
 priority below.
@@ -779,16 +784,24 @@ Replay timer
 ------------
 
 While CONTROL bit 0 is set, the replay timer counts core cycles in which base
-differs from sent_end. It is cleared by every applied ACK or NAK, by its own
-timeout, while it is disabled and while nothing is unacknowledged. It fires
-16 x REPLAY_TIMEOUT + 1 cycles after it starts, with a REPLAY_TIMEOUT of 0
-taken as 1, and sets next_send to base. This resends everything
-unacknowledged and covers a lost NAK. The default timeout is 256 x 16 = 4096
-cycles, or 4.1 us, which is longer than the round-trip bound of 2.16 us below
-plus one frame, so an ACK on its way never causes a resend.
+differs from sent_end. It is cleared while it is disabled and while nothing
+is unacknowledged, up to and including the cycle in which the scheduler takes
+the first unacknowledged frame, and in the cycle of every applied ACK or NAK
+and of its own timeout. It fires 16 x REPLAY_TIMEOUT + 2 cycles after the last
+cycle that cleared it, with a REPLAY_TIMEOUT of 0 taken as 1, and sets
+next_send to base. The count is 0 in the cycle after a clearing cycle, and
+the timeout is registered from the cycle in which the count reaches
+16 x REPLAY_TIMEOUT.
+
+This resends everything unacknowledged and covers a lost NAK. While a frame
+stays unacknowledged, one timeout follows another every
+16 x REPLAY_TIMEOUT + 2 cycles, 18 at a REPLAY_TIMEOUT of 0 or 1. The default
+timeout is 256 x 16 + 2 = 4,098 cycles, or 4.1 us, which is longer than the
+round-trip bound of 2.16 us below plus one frame, so an ACK on its way never
+causes a resend.
 
 A timeout in a cycle in which an ACK or NAK is applied is dropped, and the
-timer starts again from 0. The ACK moves base in that cycle, so a timeout
+ACK or NAK clears the timer. The ACK moves base in that cycle, so a timeout
 applied with it would leave next_send behind base (counterexample 5).
 
 Window and round-trip bound
@@ -874,8 +887,10 @@ The replay rules above hold only if the display's deserializer answers as
 follows.
 
 1. It sends an ACK only in answer to a good numbered frame: the restart frame,
-   the data or control frame that it expects, or a duplicate, which it may
-   acknowledge again.
+   the data or control frame that it expects, or a duplicate. It must answer
+   every good duplicate with an ACK of the newest frame that it has received
+   in order. A full window whose ACKs were lost is otherwise never opened,
+   since no new frame may be sent and the timer resends only duplicates.
 
 2. It sends no ACK for a fill frame, and none unprompted, such as a periodic
    repeat of its last ACK. After a core reset such an ACK 0 would acknowledge
@@ -1615,9 +1630,12 @@ from the activity of the sustained workload run. On run fin2 the block drew
      - 5.9 (0.84%)
      - 9.0 (1.29%)
 
-Run fin2 uses 1.29% of the 3%, under half of the limit, and leaves 1.71%
-(12.0 mV at 0.7 V) as the chip's share, for its grid above the block's M7
-pins. The worst points of fin1 are clock buffers that stand in the island's
+In run fin2 the block's grid drops 9.0 mV, 1.29% of 0.7 V and 1.43% of the
+0.63 V SS supply, under half of the limit. The chip's share is 9.9 mV at 0.63 V, for its grid
+above the block's M7 pins. That is the 18.9 mV that 3% allows at 0.63 V less
+the block's 9.0 mV, and the sum is also within the 21 mV of 0.7 V.
+
+The worst points of fin1 are clock buffers that stand in the island's
 channels and against its edges, where the M1 and M2 rails are short pieces
 between the macros (``clkbuf_5_3_0_core_clk_regs`` on VSS, the SRAM buffer
 ``clkbuf_sram_6`` on VDD). In routed-2 no clock buffer stood there. The
@@ -2161,9 +2179,9 @@ side of every comparison in the table.
      - 2.16 us
      - 2.03 us
    * - Replay timer default
-     - 256 x 16 = 4,096 core cycles
+     - 256 x 16 + 2 = 4,098 core cycles
      - 4.1 us
-     - 3.85 us
+     - 3.86 us
    * - What the replay timer must outlast
      - Round-trip bound and one frame, 2,220 core cycles
      - 2.22 us
@@ -2230,7 +2248,7 @@ base grade, and WINDOW_LIMIT keeps its default of 36. In time the bound is
 36 x 56.46 ns = 2.03 us, which the deserializer must meet in this grade, with
 every other rule of section 9.6 unchanged.
 
-The replay timer's default of 4,096 cycles lasts 3.85 us, which is longer than
+The replay timer's default of 4,098 cycles lasts 3.86 us, which is longer than
 the round-trip bound and one frame, 2.09 us, so an ACK on its way still never
 causes a resend. The quiet period of 4,096 cycles must outlast the latest stale
 ACK or NAK, as section 9.5 derives. Its sum at the grade's period is below.
