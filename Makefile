@@ -435,12 +435,29 @@ $(VIEWS)/views.done: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/shift_$(corner).d
 CHECKED_VIEWS  ?= $(VIEWS)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/argyle_ser/report.json
 VIEWS_REPORTS  ?= $(BUILD)/reports/views
+MODEL_MARGIN   ?= flow/model_margin.txt
 
 check-views:
 	@test -e $(CHECKED_VIEWS)/argyle_ser.lef || { echo "FAIL  check_views  no views in $(CHECKED_VIEWS)"; exit 1; }
 	VIEWS=$(CHECKED_VIEWS) VIEWS_ODB=$(VIEWS_ODB) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  REPORT_DIR=$(VIEWS_REPORTS) THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE) \
-	  scripts/check_views.sh
+	  MODEL_MARGIN=$(MODEL_MARGIN) scripts/check_views.sh
+
+# Every register behind a clock gate must be clocked and have setup and
+# hold slack under the shift SDC that the views hand over. An earlier
+# database can be given, for example
+# make gated-register-report GATED_ODB=build/flow/placed.odb GATED_SPEF= GATED_TREE=0
+GATED_ODB    ?= $(FLOW_BUILD)/final.odb
+GATED_SPEF   ?= $(RESULTS)/6_final.spef
+GATED_TREE   ?= 1
+GATED_SDC    ?= constraints/shift.sdc
+GATED_CORNER ?= slow
+
+.PHONY: gated-register-report
+gated-register-report:
+	ODB=$(GATED_ODB) SPEF=$(GATED_SPEF) CLOCK_TREE_BUILT=$(GATED_TREE) SDC=$(GATED_SDC) CORNER=$(GATED_CORNER) \
+	  REPORT=$(OWN_REPORTS)/gated_registers.txt \
+	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/gated_register_report.tcl
 
 # ----------------------------------------------------------------------
 # Sign-off

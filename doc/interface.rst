@@ -710,8 +710,9 @@ acknowledged, otherwise a fill frame. A frame in flight is always finished.
    resent from base, and the timeout counts in REPLAY_TIMEOUTS. While a frame
    stays unacknowledged, one timeout therefore follows another every
    16 x REPLAY_TIMEOUT + 2 cycles, 18 at a REPLAY_TIMEOUT of 0 or 1 and 4,098
-   at the reset value. A timeout in the cycle in which an ACK or NAK is
-   applied is dropped and not counted.
+   at the reset value. A write that sets REPLAY_TIMEOUT below the count
+   already reached makes the timeout due in the next cycle. A timeout in the
+   cycle in which an ACK or NAK is applied is dropped and not counted.
 
 The ACK of a frame must be applied within 2.16 us (36 frame times) of the
 frame's last symbol at ``dac_code``, so that a replay at the full eDP rate

@@ -56,8 +56,20 @@ $recorder eval [list set ::helper $view_sdc_helper]
 $recorder eval [list set ::commands $view_sdc_commands]
 $recorder eval [list set ::queries $view_sdc_queries]
 $recorder eval {
+  # A query inside another stays a command substitution, unquoted.
+  proc query_text {query arguments} {
+    set words [list $query]
+    foreach argument $arguments {
+      if {[regexp {^\[(get|all)_\w+( .*)?\]$} $argument]} {
+        lappend words $argument
+      } else {
+        lappend words [list $argument]
+      }
+    }
+    return "\[[join $words " "]\]"
+  }
   foreach query $::queries {
-    proc $query args [format {return "\[[list %s {*}$args]\]"} $query]
+    proc $query args [format {return [query_text %s $args]} $query]
   }
   foreach command $::commands {
     proc $command args [format {
@@ -213,14 +225,6 @@ view_sdc_paragraph $output "Written by flow/views.tcl from $view_sdc_origin, not
   added to every -max input delay and taken from every -max output delay, and its early arrival\
   likewise for -min. The note after each delay shows the sum. The numbers hold for this corner\
   and this layout only."
-if {$view_sdc_mode eq "shift"} {
-  puts $output "#"
-  view_sdc_paragraph $output "With the kit's ICG views OpenSTA passes no clock edge through a\
-    clock gate whose SE is held at 1, so with scan_en held at its port below, the registers\
-    behind clock gates go untimed. The arrivals below were taken with scan_en held at the scan\
-    flops' SE pins instead, as flow/shift_hold.tcl does, and the same change lets a timing\
-    session of the block time those registers."
-}
 puts $output "#"
 puts $output [format "#   %-10s %10s %10s  %s" Clock "Early (ps)" "Late (ps)" "Register pin"]
 set listed {}

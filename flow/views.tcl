@@ -45,28 +45,9 @@ if {$step in {func shift}} {
   set view_sdc_mode   $step
   set view_sdc_source [expr {$step eq "func" ? $::env(ARGYLE_FUNC_SDC) : $::env(ARGYLE_SHIFT_SDC)}]
   set view_sdc_output $views/argyle_ser_${step}_$corner.sdc
-  set timed_sdc       $view_sdc_source
-
-  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-  # in shift every register behind a clock gate would drop out of the mean
-  # clock arrival. The timer reads scan_en held at the scan flops' SE pins
-  # instead, as in shift_hold.tcl; the SDC written keeps the port.
-  if {$step eq "shift"} {
-    set source [open $view_sdc_source]
-    set text   [read $source]
-    close $source
-    set held {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]}
-    if {![regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text $held text]} {
-      error "no set_case_analysis 1 on scan_en in $view_sdc_source"
-    }
-    set timed_sdc $::env(RESULTS_DIR)/7_views_shift_held_$corner.sdc
-    set copy [open $timed_sdc w]
-    puts $copy $text
-    close $copy
-  }
 
   set ::clock_tree_built 1
-  read_sdc $timed_sdc
+  read_sdc $view_sdc_source
   report_worst_slack -max -digits 4
   report_worst_slack -min -digits 4
   source $::env(ARGYLE_FLOW_DIR)/view_sdc.tcl

@@ -12,6 +12,7 @@ views=${VIEWS:?VIEWS is not set}
 odb=${VIEWS_ODB:?VIEWS_ODB is not set}
 signoff_report=${SIGNOFF_REPORT:?SIGNOFF_REPORT is not set}
 report_dir=${REPORT_DIR:-build/reports/views}
+model_margin=${MODEL_MARGIN:-flow/model_margin.txt}
 python=${PYTHON_EXE:-python3}
 threads=${THREADS:-2}
 
@@ -62,7 +63,7 @@ corner_checks() {
   check model_flat_$corner env VIEWS="$views" CHECK=flat CORNER=$corner REPORT_DIR="$report_dir" \
     sta -exit -no_init -no_splash -threads "$threads" scripts/check_views.tcl || failed=1
   check model_$corner env VIEWS="$views" CHECK=model CORNER=$corner REPORT_DIR="$report_dir" \
-    WRAPPER=tests/model_wrapper.v \
+    WRAPPER=tests/model_wrapper.v MODEL_MARGIN="$model_margin" \
     sta -exit -no_init -no_splash -threads "$threads" scripts/check_views.tcl || failed=1
   return $failed
 }

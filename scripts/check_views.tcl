@@ -195,15 +195,6 @@ if {$check eq "sdc"} {
   if {[catch {read_sdc $sdc} message]} { stop "read_sdc $sdc: $message" }
   if {[catch {sdc_statements $sdc} statements]} { stop $statements }
 
-  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-  # in shift every register behind a clock gate would go untimed. As in
-  # the flow (shift_hold.tcl), scan_en is held at the scan flops' SE pins
-  # instead of at the port.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-  }
-
   # Queries are run again one by one after the whole file has been read,
   # so that a clock named later is found too.
   set queries {}
@@ -226,21 +217,12 @@ if {$check eq "sdc"} {
   set setup_lines [split [string trim [read $setup_file]] \n]
   close $setup_file
 
-  # In shift, held at the flops, scan_en no longer reaches the clock
-  # gates' SE pins as a constant: the port and those pins are left open.
   set open_items {}
-  set excused 0
   set heading ""
   foreach line $setup_lines {
     if {[regexp {^Warning: (.*)$} $line -> heading]} continue
     set item [string trim $line]
     if {$item eq ""} continue
-    if {$mode eq "shift" && $item eq "scan_en"} continue
-    if {$mode eq "shift" && [regexp {/SE$} $item]
-        && [string match ICG* [get_property [[get_pins $item] instance] ref_name]]} {
-      incr excused
-      continue
-    }
     lappend open_items "$item ($heading)"
   }
   if {[llength $setup_lines] && ![regexp {^Warning: } [lindex $setup_lines 0]]} {
@@ -248,7 +230,7 @@ if {$check eq "sdc"} {
   }
   report constrained [expr {![llength $open_items]}] \
     [expr {[llength $open_items] ? "[llength $open_items] open: [lrange $open_items 0 2] (see $setup_path)" \
-      : "check_setup finds no unconstrained endpoint, unclocked register or port without delay[expr {$excused ? ", past scan_en and $excused clock-gate SE pins" : ""}]"}]
+      : "check_setup finds no unconstrained endpoint, unclocked register or port without delay"}]
 
   # ----------------------------------------------------------------------
   # Slacks against the sign-off's
@@ -483,23 +465,51 @@ if {$check eq "model"} {
       [llength $bounded] [tcl::mathfunc::min {*}$bounded_range] [tcl::mathfunc::max {*}$bounded_range]]
   }
 
-  # The margin that the model leaves out: flat slacks with the SDC's
-  # derates, as the sdc check of the functional mode wrote them
+  # The model carries no OCV, so the chip's analysis adds the margin of
+  # the table to its arcs. With the SDC's derates, as the sdc check of the
+  # functional mode wrote them, no flat port slack may fall further below
+  # the model's than that margin.
+  set margin_path [need [expr {[info exists ::env(MODEL_MARGIN)] ? $::env(MODEL_MARGIN) : "flow/model_margin.txt"}]]
+  set margin_file [open $margin_path]
+  set margin {}
+  foreach line [split [read $margin_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
+      stop "cannot read the line '$line' of $margin_path"
+    }
+    dict set margin [lindex $line 0] [dict create setup [lindex $line 1] hold [lindex $line 2]]
+  }
+  close $margin_file
+  if {![dict exists $margin $corner]} { stop "no margin for the $corner corner in $margin_path" }
+  set margin [dict get $margin $corner]
+
   set derated_file [open [need $report_dir/model_derated_$corner.tsv]]
-  set below {setup 0.0 hold 0.0}
+  set below {setup {0.0 ""} hold {0.0 ""}}
+  set over {}
+  set judged 0
   while {[gets $derated_file line] >= 0} {
     lassign [split $line \t] port setup hold
     if {$port in $static || $port in $bounded || ![dict exists $flat $port]} continue
-    set model_slacks [dict get $model_slack $port]
-    foreach side {setup hold} derated [list $setup $hold] ours $model_slacks {
-      if {[finite $derated] && [finite $ours]} {
-        dict set below $side [expr {min([dict get $below $side], $derated - $ours)}]
+    incr judged
+    foreach side {setup hold} derated [list $setup $hold] ours [dict get $model_slack $port] {
+      if {![finite $derated] || ![finite $ours]} {
+        if {[finite $derated] != [finite $ours]} { lappend over "$port $side model $ours, derated flat $derated" }
+        continue
       }
+      set difference [expr {$ours - $derated}]
+      if {$difference > [lindex [dict get $below $side] 0]} { dict set below $side [list $difference $port] }
+      if {$difference > [dict get $margin $side]} { lappend over [format "%s %s %.3f ps" $port $side $difference] }
     }
   }
   close $derated_file
-  puts [format "      model_without_ocv        with the SDC's derates the flat slacks are up to %.1f ps (setup) and %.1f ps (hold) below the model's" \
-    [expr {-[dict get $below setup]}] [expr {-[dict get $below hold]}]]
+  if {$judged != $compared - [llength $bounded]} {
+    lappend over "$judged ports with derated slacks, [expr {$compared - [llength $bounded]}] compared"
+  }
+  report model_without_ocv [expr {![llength $over]}] \
+    [format "%d ports, derated flat slack up to %.3f ps (setup, %s) and %.3f ps (hold, %s) below the model's, margin %.1f and %.1f ps (%s)%s" \
+      $judged {*}[dict get $below setup] {*}[dict get $below hold] \
+      [dict get $margin setup] [dict get $margin hold] [file tail $margin_path] \
+      [expr {[llength $over] ? ", [llength $over] over: [lrange $over 0 3]" : ""}]]
 }
 
 # ----------------------------------------------------------------------
