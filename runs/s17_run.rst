@@ -320,21 +320,21 @@ Gray buses (own script)            158.6 ps worst, 51.9 ps spread
 6. Open items
 -------------
 
-* The grade is not signed off. Its next run rebuilds from the clock tree
-  stage with the grade's scan_reorder.tcl. That stage was rerun with it
-  in the work tree at commit a267296, on the same scanned database: wire5691
-  keeps ``u_bc_rx.data_register[6]`` as its input, and the fan-in of the
-  four registers above equals that of the scanned database. Only these
-  four cones were compared; the whole netlist is judged by the next
-  sign-off. The own NAK script and ``make s17-restart`` failed on s17a's
-  final netlist with the same ``BENCH FAIL`` as the gate-level runs
-  (restart frame sent again after ACK 0), and the scan shift
-  simulation passed through all 16 chains. Power, IR drop, the hand-off views, the pin comparison with
-  1.1, the restart case on the final netlist and the grade's row in
-  runs/signoff.csv wait for that run.
-* flow/scan_reorder.tcl of 1.0 carries the fault that section 5 traces.
-  It does not act on the 1.0 database, whose sign-off equivalence passes,
-  and the file stays unchanged with the frozen 1.0 flow.
+* The grade is not signed off. Since release 1.2 its sources are those of
+  1.2 (the sources of 1.1 with patches/rtl.patch and patches/tb.patch) at
+  its period, its shift SDC holds scan_en at the scan flops' SE pins, and
+  it uses the base flow's scan_reorder.tcl, which now carries the fix of
+  section 5. Its next run therefore starts from synthesis. The fix was
+  tried in the work tree at commit a267296 by rerunning the tree stage on
+  s17a's scanned database: wire5691 kept ``u_bc_rx.data_register[6]`` as
+  its input, and the fan-in of the four registers above equalled that of
+  the scanned database. Only these four cones were compared. The own NAK
+  script and ``make s17-restart`` failed on s17a's final netlist with the
+  same ``BENCH FAIL`` as the gate-level runs (restart frame sent again
+  after ACK 0), and the scan shift simulation passed through all 16
+  chains. Power, IR drop, the hand-off views, the pin comparison, the
+  restart case on the final netlist and the grade's row in
+  runs/signoff.csv wait for the next run.
 * The ECO stage's check passes take most of its 3,163 s. The repair round
   crashes the router (DRT-0626) when a miss is left and no cell changed,
   which fails the stage as it should but with the router's message.
