@@ -540,7 +540,7 @@ scan-shift-sim:
 # Runs every script, then fails if any failed
 own-checks:
 	@status=0; \
-	for target in xstate gray-bus-report clock-tree-report nak-latency-report \
+	for target in xstate gray-bus-report clock-tree-report nak-latency-report gated-register-report \
 	              cell-mix-report scan-shift-sim; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. check_views.rst
-.. Hand-off views of routed-2, fin1 and fin2 and their check
+.. Hand-off views of routed-2 to release 1.2 and their check
 .. ----------------------------------------------------------------------
 
-===========================================================
-Hand-off views of routed-2, fin1 and fin2 and their check
-===========================================================
+==========================================================
+Hand-off views of routed-2 to release 1.2 and their check
+==========================================================
 
 1. Runs
 -------
@@ -79,13 +79,16 @@ OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
 ``scan_en`` held at its port the registers behind clock gates (624 of lane
 0's 874) dropped out of the mean clock arrival, and lane 0's reference
 arrival moved 4.47 ps later.
-The views session now reads the shift SDC with ``scan_en`` held at the scan
-flops' SE pins, as the flow's shift hold repair does, while the SDC written
-keeps the port. The reference pins of both modes are then the same, as in
-the sign-off, and the figures above match. The read-back check applies the
-same change, which leaves ``scan_en`` without an input delay and the 135
-clock-gate SE pins unconstrained in shift. The check excuses exactly these
-and fails on anything else that ``check_setup`` reports.
+For routed-2, fin1 and fin2 the views session read the shift SDC with
+``scan_en`` held at the scan flops' SE pins, as the flow's shift hold repair
+did, while the SDC written kept the port. The reference pins of both modes
+were then the same, as in the sign-off, and the figures above match. The
+read-back check applied the same change, which left ``scan_en`` without an
+input delay and the 135 clock-gate SE pins unconstrained in shift, and
+excused exactly these. From release 1.2 on, the shift SDC itself holds the
+SE pins and gives ``scan_en`` its input delays, so the views are written
+from it unchanged and ``check_setup`` must find nothing open in either mode
+(section 10).
 
 3. Abstract
 -----------
@@ -312,7 +315,7 @@ the functional SDC, and the shift mode has no model. The GDS was compared
 with the netlist by instance and master, not by layout against schematic,
 which is the sign-off's check.
 
-8. Views of fin2
+9. Views of fin2
 ----------------
 
 Run fin2 is the signed-off build of release 1.0 (closure_run.rst). Its
@@ -331,3 +334,100 @@ The first model line is the slow corner's, the second the fast corner's.
 The mode SDCs of both modes and corners read back within 0.031 ps of the
 sign-off's slacks. The physical netlist has 470,679 instances, 416,074 of
 them fill, tap and decap cells, and the GDS places all of them.
+
+10. Views of release 1.2
+------------------------
+
+The views of release 1.2 were written from the final database of its build
+and read back against that build's sign-off report (SIGNOFF PASS), with four
+threads in all.
+
+.. code-block:: sh
+
+   make -j2 views VIEWS_ODB=<release 1.2>/flow/final.odb VIEWS_GDS=<release 1.2>/flow/final.gds NUM_CORES=4
+   make check-views VIEWS_ODB=<release 1.2>/flow/final.odb \
+     SIGNOFF_REPORT=<release 1.2>/signoff/argyle_ser/report.json
+
+``make views`` took 8.0 minutes and ``make check-views`` 2.0 minutes. Every
+check passed.
+
+The shift SDC of release 1.2 holds ``scan_en`` at the scan flops' SE pins and
+gives the ``scan_en`` port an input delay against each of the six clocks. The
+views session writes it as it stands, with the twelve ``scan_en`` delays
+resolved like every other port delay, and the check reads it back as
+written. ``check_setup`` finds nothing open in either mode at either corner,
+with nothing excused. The worst slacks read back are given below, with the
+largest difference from the sign-off of the five figures of section 2.
+
+============  ===========  ==========  ======================
+Mode, corner  Setup        Hold        Largest difference
+============  ===========  ==========  ======================
+func, SS      106.474 ps   23.717 ps   0.004 ps
+shift, SS     321.194 ps   23.717 ps   0.048 ps (recovery)
+func, FF      305.742 ps   5.709 ps    0.004 ps
+shift, FF     410.978 ps   5.709 ps    0.050 ps (output setup)
+============  ===========  ==========  ======================
+
+The functional SDCs match 92 object queries and the shift SDCs 93, each
+one. The abstract, pins, netlists and GDS passed as in section 9, with
+54,741 instances without physical cells and 469,640 with them, of 183
+masters.
+
+The model has the arcs of section 4. Without derates on either side its port
+slacks are within +3.5 ps (setup) and +20.9 ps (hold) of flat timing at SS,
+and +3.3 and +13.6 ps at FF. The six reset ports, which the check reports and
+does not judge, gain +110.9 to +138.4 ps of setup slack through the model at
+SS and +73.8 to +88.5 ps at FF.
+
+The model carries no OCV, and the check now judges that as the item
+``model_without_ocv``. With the SDC's 5% derates, the flat block's slack at
+every port other than the resets and the two static inputs must be no more
+than the margin of ``flow/model_margin.txt`` below the model's. The margins
+are the largest differences of this run rounded up to the next 5 ps, and
+the integration notes give them to the chip's integrator. The differences
+(model minus derated flat) by port group are given below.
+
+============  ==============  ==============  ==============  ==============
+Ports         Setup, SS (ps)  Hold, SS (ps)   Setup, FF (ps)  Hold, FF (ps)
+============  ==============  ==============  ==============  ==============
+laneN_data    11.3 to 16.6    16.6 to 20.8    8.2 to 11.5     6.6 to 9.1
+bc_data       10.7 to 14.1    12.1 to 17.2    8.2 to 8.6      4.8 to 6.5
+stream_in     16.4 to 23.0    19.5 to 24.5    12.0 to 15.5    8.9 to 12.4
+scan_in       10.0 to 18.9    18.7 to 24.3    8.3 to 14.7     7.4 to 12.6
+dac_code      17.3 to 21.0    32.2 to 35.5    7.8 to 9.2      20.5 to 23.0
+stream_out    17.3 to 20.6    31.1 to 36.5    7.8 to 9.3      20.0 to 23.4
+scan_out      16.5 to 26.8    30.1 to 45.0    6.2 to 13.1     17.1 to 28.0
+Margin        30              50              20              30
+============  ==============  ==============  ==============  ==============
+
+At SS the hold difference of 45.0 ps at ``scan_out[15]`` is above the
+40.2 ps of release 1.1's views. The check lines were::
+
+   PASS  model_without_ocv        840 ports, derated flat slack up to 26.836 ps (setup, scan_out[15]) and 45.043 ps (hold, scan_out[15]) below the model's, margin 30.0 and 50.0 ps (model_margin.txt)
+   PASS  model_without_ocv        840 ports, derated flat slack up to 15.529 ps (setup, stream_in[30]) and 27.993 ps (hold, scan_out[15]) below the model's, margin 20.0 and 30.0 ps (model_margin.txt)
+
+With the margin file ``tests/cases/model_margin_zero.txt`` (0 ps at both
+corners, ``MODEL_MARGIN=tests/cases/model_margin_zero.txt``) the target exits
+with status 2. Both ``model_without_ocv`` items fail, with all 1,680 port
+sides over at each corner, and the 55 other items pass::
+
+   FAIL  model_without_ocv        840 ports, derated flat slack up to 26.836 ps (setup, scan_out[15]) and 45.043 ps (hold, scan_out[15]) below the model's, margin 0.0 and 0.0 ps (model_margin_zero.txt), 1680 over: {bc_data[0] setup 11.534 ps} ...
+
+The registers behind clock gates were counted on the same database by
+``make gated-register-report``, which reads it with the sign-off's extracted
+parasitics of the corner and a shift SDC, follows each clock gate's output
+through the tree to the register clock pins, and fails on any register
+without a clock edge or without a finite setup and hold slack. All 4,862
+registers behind the 135 clock gates are timed, among them 624 of each
+lane's 883 registers. The shift SDC of commit 447b3be, kept as
+``tests/cases/shift_scan_en_at_port.sdc``, holds ``scan_en`` at its port. It
+leaves every one of them without a clock edge, and the report fails.
+
+=========================  ======  =====================  ==========================
+Shift SDC                  Corner  Result                 Worst setup, hold (ps)
+=========================  ======  =====================  ==========================
+``constraints/shift.sdc``  SS      pass, 4,862 timed      7500.3, 27.1
+``constraints/shift.sdc``  FF      pass, 4,862 timed      7575.6, 6.8
+commit 447b3be's           SS      fail, 4,862 untimed    none
+=========================  ======  =====================  ==========================
+

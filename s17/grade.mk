@@ -62,7 +62,7 @@ s17-signoff: $(S17_SOURCES)/design.json
 # The 1.0 scripts on the grade's folder. Each takes the period from the
 # grade's design.json or constraints.
 s17-own-checks: $(S17_SOURCES)/design.json
-	$(S17_MAKE) own-checks SDC=s17/constraints/func.sdc \
+	$(S17_MAKE) own-checks SDC=s17/constraints/func.sdc GATED_SDC=s17/constraints/shift.sdc \
 	  XSTATE_DESIGN=$(S17_SOURCES)/design.json NAK_DESIGN=$(S17_SOURCES)/design.json
 
 # The bench's restart case sends its first NAK as the 4096-cycle quiet

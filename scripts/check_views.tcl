@@ -5,7 +5,8 @@
 
 # Run in sta with VIEWS, CHECK and CORNER set. CHECK is sdc (with MODE
 # and SIGNOFF_REPORT), flat or model; model reads the port slacks that
-# flat wrote. CHECK lef runs in openroad, with ODB naming the database
+# flat and the functional sdc check wrote, and the margins named by
+# MODEL_MARGIN. CHECK lef runs in openroad, with ODB naming the database
 # that the views were written from. Every check prints one line; any
 # failure, a missing input or a line that cannot be read ends the run
 # with exit status 1.
