@@ -19,16 +19,16 @@ The block
 signal ports and one supply pair. Signal routing uses M1 to M7, so M8 and M9
 are free over the whole block for the chip's grid and routes.
 
-The figures in these notes are those of run fin2, a clean-clone build of
-commit 20ed9d1 to GDS whose full sign-off passed with the release bars. The
-clone was brought to commit 743a54b while its routing stage ran, before the
-ECO stage read its inputs. The commits between change only the ECO script,
-so every stage of fin2 is that of 743a54b. Where fin2 gave no figure of its
-own, the figure of run fin1 (commit 398872b) is kept and named as fin1's.
-Section 9 gives the sign-off and what is open. The ports and their behaviour
-are specified in the Argyle-SER interface specification, and the design
-behind them in the Argyle-SER link layer specification. Section 10 gives the
-17 GBd speed grade, which keeps the die and the pins.
+These notes describe release 1.2. Its figures are those of run r12a, a
+clean-clone build of release 1.2 to GDS whose full sign-off passed. The
+clone was made at commit 1a043f7, built on from placement at commit
+f75ac8d, and signed off at commit a2e7772, whose changes after f75ac8d are
+documents and bench patches only. Every measured figure in these notes is
+r12a's, and none is kept from an older run. Section 10 gives the sign-off and
+what is open. The ports and their behaviour are specified in the Argyle-SER
+interface specification, and the design behind them in the Argyle-SER link
+layer specification. Section 11 gives the 17 GBd speed grade, which keeps
+the die and the pins.
 
 
 Pin map
@@ -38,8 +38,8 @@ Pins on the west and east edges are on M4 (0.240 x 0.024 um), and those on
 the north and south edges on M5 (0.024 x 0.240 um). They are placed by the
 floorplan scripts from the data flow, as section 13.4 of the Argyle-SER link
 layer specification describes. The table below gives the order of each edge
-from its south or west end and the span of each group in the abstract of
-fin1. The spans were not read again from fin2.
+from its south or west end and the span of the pin centres of each group in
+the abstract of r12a.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ fin1. The spans were not read again from fin2.
    * - Edge
      - Layer
      - Ports, from the south or west end
-     - Span in fin1 (um)
+     - Span in r12a (um)
    * - West
      - M4
      - Four slices of a quarter of the edge, lane 3 south and lane 0 north.
@@ -68,19 +68,19 @@ fin1. The spans were not read again from fin2.
    * - North
      - M5
      - ``stream_in[0]`` to ``stream_in[255]`` over the SRAM island
-     - x 50.3 to 140.8
+     - x 50.4 to 140.9
    * - South
      - M5
      - ``stream_out[0]`` to ``stream_out[255]``, bit b at the x of
        ``stream_in[b]``
-     - x 50.3 to 140.8
+     - x 50.4 to 140.9
    * - South
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``,
        ``scan_out[0]`` to ``scan_out[15]``
      - x 2.6 to 39.4
 
-The supply pins are described in section 7. The pass-through pins of one bit
+The supply pins are described in section 8. The pass-through pins of one bit
 share an x coordinate, so the far neighbours north and south can route the
 bus straight across the die.
 
@@ -122,17 +122,14 @@ spread takes the period down to 201.49 MHz (4.963 ns), which the lane
 elastic buffers absorb. The bench runs each lane clock with a triangular
 profile between the two periods. Setup uncertainty is 3% of each period and
 hold uncertainty 10 ps. The 17 GBd grade runs ``core_clk`` at 0.941 ns with
-28.3 ps of setup uncertainty (section 10).
+28.3 ps of setup uncertainty (section 11).
 
 Each clock has its own tree, so the block's registers see their clock later
-than its pin. The timing model (``make views``) is written with the trees
-propagated, so every arc of it carries the insertion delay of its clock up to
-the register at the port. The views of fin2 were written from its final
-database. The table below gives the sign-off's mean clock arrival at the port
-registers of each clock, which the port budgets of section 5 count from, and
-the latest sink of each tree from the project's clock-tree script, both from
-fin1. Fin2 reported these figures for ``core_clk`` only, and they follow the
-table.
+than its pin. The table below gives the sign-off's mean clock arrival at the
+port registers of each clock, which the port budgets of section 5 count
+from, and the latest sink of each tree from the project's clock-tree script,
+both from run r12a. The sinks of a clock are its register and SRAM clock
+pins, with the eight SRAMs among those of ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -146,55 +143,54 @@ table.
      - Latest sink FF (ps)
      - Sinks
    * - ``core_clk``
-     - 235.3
-     - 179.6
-     - 150.3
-     - 258.3
-     - 166.1
-     - 6,447
+     - 245.6
+     - 187.7
+     - 157.5
+     - 272.5
+     - 183.6
+     - 6,464
    * - ``lane0_clk``
-     - 174.6
-     - 127.6
-     - 103.0
-     - 186.4
-     - 111.6
-     - 874
+     - 172.9
+     - 126.3
+     - 102.0
+     - 182.4
+     - 110.4
+     - 883
    * - ``lane1_clk``
-     - 165.5
-     - 121.2
-     - 98.1
-     - 180.4
-     - 104.6
-     - 874
+     - 167.9
+     - 122.9
+     - 99.5
+     - 180.9
+     - 108.7
+     - 883
    * - ``lane2_clk``
-     - 168.9
-     - 123.5
-     - 99.9
-     - 180.2
+     - 170.6
+     - 124.6
+     - 100.5
+     - 183.8
      - 108.6
-     - 874
+     - 883
    * - ``lane3_clk``
-     - 176.8
-     - 128.7
-     - 103.3
-     - 192.1
-     - 111.4
-     - 874
+     - 180.3
+     - 131.5
+     - 105.9
+     - 190.1
+     - 114.4
+     - 883
    * - ``bc_clk``
-     - 151.6
-     - 110.3
-     - 88.8
-     - 161.0
-     - 100.0
+     - 150.7
+     - 109.3
+     - 87.7
+     - 163.0
+     - 93.6
      - 324
 
-In fin2 the mean arrival at the ``core_clk`` port registers is 236.6 ps at
-SS and 151.2 ps at FF, and the latest sink of any tree is at 258.9 ps. The
-project's clock-tree script finds a worst skew of 36.8 ps in fin2, against
-80 ps. In fin1 the latest ``core_clk`` sink was a register, where in routed-2
-it was an SRAM clock pin, and the script found a ``core_clk`` skew of 37.8 ps
-at SS and 27.7 ps at FF, counting the SRAM clock pins. Every insertion delay
-of both runs is within the specification's 350 ps.
+The clock-tree script finds the largest skew in ``core_clk``, 63.1 ps at SS
+and 53.0 ps at FF, from the SRAM clock pins, which the tree reaches first, to
+the latest registers. No other tree has more than 16.0 ps. Every skew is
+within the specification's 80 ps and every insertion delay within its
+350 ps. The sign-off finds the ``core_clk`` port registers within 18.5 ps of
+their mean arrival at SS, 19.8 ps at TT and 21.6 ps at FF (50 ps allowed).
 
 
 Resets
@@ -232,9 +228,9 @@ Every input is registered right after its pin and every output comes
 straight from a register, each with a port buffer. The budgets below are
 those the neighbours must meet, counted from the mean clock arrival at the
 block's port registers of section 3. A chip-level analysis with the timing
-model sees that arrival in the model's arcs. Every minimum delay is 0 ns, so
-an input may change from the clock edge on, and a neighbour that captures an
-output may need no hold time after the edge.
+model sees that arrival in the model's arcs (section 6). Every minimum delay
+is 0 ns, so an input may change from the clock edge on, and a neighbour that
+captures an output may need no hold time after the edge.
 
 .. list-table::
    :header-rows: 1
@@ -275,14 +271,20 @@ output may need no hold time after the edge.
      - clock of the chain
      - 2.0 ns each way
      - 7.7 ns
+   * - Tester, ``shift`` at 100 MHz
+     - ``scan_en``
+     - every clock
+     - data valid 2.0 ns after the edge
+     - 7.7 ns
 
 The figures left in the block are the period less the uncertainty and the
 external budget, as section 14.2 of the Argyle-SER link layer specification
-derives them. In ``func`` the scan ports are idle and keep 200 ps each way.
-``scan_en`` and ``test_mode`` are static in each mode and have no budget. In
-fin2 every port met its budget in both modes at SS, TT and FF. The hold check
-from ``scan_in[0]`` to the first flop of chain 0, which missed by 2.4 ps at
-TT and 7.6 ps at FF in fin1, is closed (section 9).
+derives them. In ``func`` the scan ports are idle and keep 200 ps each way,
+and ``scan_en`` is held at 0. In ``shift`` the tester's budget for
+``scan_en`` holds against every clock, since ``scan_en`` reaches the clock
+gates of every domain. ``test_mode`` is static in each mode and has no
+budget. In run r12a every port met its budget in both modes at SS, TT and
+FF.
 
 The display's deserializer, which drives the back channel, must also keep
 the ACK round trip within its bound. The round trip runs from the last symbol
@@ -318,14 +320,73 @@ that it has received in order. These and its other rules are in section 9.6
 of the Argyle-SER link layer specification.
 
 
+Timing model
+============
+
+The hand-off views are written from the final database of run r12a: the
+abstract, the netlists with and without physical cells, the SPEF of each
+corner, the GDS, and an SDC of each mode and a timing model for the slow and
+the fast corner. The typical corner has no views. ``make check-views`` read
+them back against r12a's sign-off and passed. The model is written with the
+clock trees propagated, so every arc of it carries the insertion delay of its
+clock up to the register at the port.
+
+The timing model (``make views``) carries no on-chip variation. OpenSTA sets
+the constraints' derates aside while it writes a model, so the model's arcs
+are the nominal delays of their corner, while the block is signed off with
+5% derates on every cell and net. A chip-level analysis with the model must
+therefore take the margins below from the setup and hold slack of every path
+that starts or ends at a signal port of the block. The margins are kept in
+``flow/model_margin.txt``, and ``make check-views`` fails when the flat
+block's slack with the 5% derates falls further below the model's at any
+port. They are the largest differences measured on the views of release
+1.2, rounded up to the next 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup margin (ps)
+     - Largest setup difference (ps)
+     - Hold margin (ps)
+     - Largest hold difference (ps)
+   * - SS
+     - 30
+     - 26.8 (``scan_out[15]``)
+     - 50
+     - 45.0 (``scan_out[15]``)
+   * - FF
+     - 20
+     - 15.5 (``stream_in[30]``)
+     - 30
+     - 28.0 (``scan_out[15]``)
+
+The differences are largest at the outputs, because the model takes their
+clock-to-output arcs from the late analysis alone, so that at an output its
+hold slack exceeds flat timing by up to 20.9 ps at SS even without derates.
+The margins were measured with the model's arcs as written. Derates that the
+chip's analysis applies to the model's instance were not measured and must
+not be counted toward the margins. The six reset ports are outside the
+margins. The block bounds them by ``set_max_delay -ignore_clock_latency``,
+which a Liberty check arc cannot carry, so through the model their setup
+slack is 74 to 138 ps higher than flat timing gives, and the chip must bound
+them as the block's SDC does.
+
+The hand-off SDCs give each port delay from the clock's edge at its pin.
+They add to it the arrival at the register pin nearest the mean of the
+clock, its late arrival to a maximum delay and its early arrival to a
+minimum delay, so each SDC holds for its own corner and this layout only.
+The header of each SDC lists those pins and arrivals.
+
+
 Scan
 ====
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Each
 chain holds the flops of one clock domain only, so it needs no lockup latch,
-and is shifted by that domain's clock pin. The chains of fin1, as
-restitched after the clock tree, are listed below. Fin2 has the same 16
-chains and 10,227 flops, and its chain lengths were not read again.
+and is shifted by that domain's clock pin. The chains of r12a, as
+restitched after the clock tree, are listed below. They hold 10,280 flops.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +398,7 @@ chains and 10,227 flops, and its chain lengths were not read again.
      - Contents
    * - 0 to 3
      - ``lane0_clk`` to ``lane3_clk``
-     - 870
+     - 879
      - lane receiver and write side of its buffer
    * - 4
      - ``bc_clk``
@@ -345,8 +406,8 @@ chains and 10,227 flops, and its chain lengths were not read again.
      - back-channel receiver and write side of its buffer
    * - 5 to 15
      - ``core_clk``
-     - 584 or 585
-     - everything else, 6,427 flops
+     - 585 or 586
+     - everything else, 6,444 flops
 
 In ``shift`` the tester holds ``scan_en`` and ``test_mode`` at 1 and runs
 every clock at 10 ns (100 MHz). ``scan_en`` selects the scan input of every
@@ -356,7 +417,14 @@ location after placement, as ``flow/scan_stitch.tcl`` does and section 15 of
 the Argyle-SER link layer specification gives. Once the clock tree is built,
 ``flow/scan_reorder.tcl`` stitches each chain again in the order of the tree's
 leaves, with the same flops in every chain. The project's scan shift
-simulation passed every chain of fin2's final netlist in that order.
+simulation passed every chain of r12a's final netlist in that order. The
+SRAMs stay enabled in ``shift`` with controls that come from the flops being
+shifted, so their contents are not kept across a scan shift.
+
+The shift SDC holds ``scan_en`` at the scan flops' SE pins rather than at
+its port, so that the clock passes through the 135 clock gates. On r12a's
+database the project's gated-register report found all 4,862 registers
+behind them timed in ``shift`` at SS and FF, 624 of them in each lane.
 
 Every scan flop of the kit has an inverting output, so a bit reaches
 ``scan_out`` L clocks after it entered a chain of L flops, inverted when L is
@@ -369,7 +437,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as M7 straps
 over the full height of the core. The table below gives them as they are in
-the abstract of fin1, which was not read again from fin2.
+the abstract of r12a.
 
 .. list-table::
    :header-rows: 1
@@ -399,18 +467,18 @@ stripes, which M5 straps over each macro hand to the M6 straps.
 
 The specification allows a static drop of 3% per rail. The block is one flat
 level, and the chip's grid and the block's grid share that limit, since their
-drops add. In fin2 the sign-off found 9.0 mV from the M7 pins to the cell
-rails, at 56.5 mW from the activity of the sustained workload at TT. That is
-1.29% of the 0.70 V at which the sign-off analyses the grid, and 1.43% of the
-0.63 V SS supply. The chip's share is therefore 9.9 mV at 0.63 V, for its
-grid down to the block's M7 pins. That is the 18.9 mV that 3% allows at
-0.63 V less the block's 9.0 mV. The drop is 9.0 mV on VSS and 5.9 mV on VDD,
-as in fin1.
+drops add. Of the 18.9 mV that 3% allows at the 0.63 V SS supply, 9.0 mV is
+allotted to the block's grid, from its M7 pins to the cell rails, and the
+chip's share is the other 9.9 mV at 0.63 V, for its grid down to the block's
+M7 pins.
 
-The worst points were not read from fin2. In fin1 the
-worst VSS point was at a ``core_clk`` tree buffer near (74.1, 23.2) um, and
-the worst VDD point at an SRAM clock buffer. The power of fin1 included
-37.1 mW for the SRAMs, from their typical-only view (section 8).
+In run r12a the sign-off found a worst drop of 6.62 mV on VSS and 6.42 mV on
+VDD, at 56.49 mW from the activity of the sustained workload at TT. The VSS
+drop is 0.946% of the 0.70 V at which the sign-off analyses the grid and
+1.05% of 0.63 V, within the 9.0 mV allotted to the block. The worst point of
+both rails is the SRAM clock buffer ``clkbuf_sram_6`` at (98.4, 111.5) um,
+at the north end of the island's middle channel. The power includes 37.1 mW
+for the SRAMs, from their typical-only view (section 9).
 
 
 SRAM model
@@ -429,78 +497,88 @@ behavioural, with no delays.
 What is open
 ============
 
-Fin2 is signed off. Its first sign-off, which wrote the record, ended
-SIGNOFF FAIL only because the two rows of the sign-off's pending list had
-nothing under them. The rows were removed at commit 0631666, the record was
-committed at 5bc3575, and the sign-off was run again on the same build at
-that commit with the release bars::
+Release 1.2 is signed off in run r12a. Its sign-off ran with the pending
+list empty and with ``--record``, which writes the record of figures, so the
+record check compares nothing in that run. It ended::
 
-   SIGNOFF PASS argyle_ser: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS argyle_ser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The record check passed 21 of 21 figures. Every one of the project's own
-scripts passed: the four-state simulation, the Gray-bus report (158.1 ps,
-spread 53.5 ps), the clock-tree report (skew 36.8 ps, insertion 258.9 ps),
-the acknowledgment latency report (53.4 ns of 58.4 ns on the RTL and the
-netlist), the cell mix report (5.72% SLVT) and the scan shift simulation
-(16 chains, 10,227 flops). The clock group passed with the ``core_clk`` port
-registers within 13.4 ps of their mean arrival at SS (50 ps allowed) and a
-sign-off skew of 34.6 ps.
+Every one of the project's own scripts passed on the build of r12a: the
+four-state simulation, the Gray-bus report (worst 154.2 ps,
+spread 49.3 ps, against 500 ps and 150 ps), the clock-tree report (section
+3), the acknowledgment latency report (53.4 ns of 58.4 ns at a frame boundary
+on the RTL and the final netlist), the cell mix report (5.98% SLVT at
+placement, against 25%) and the scan shift simulation (16 chains, 10,280
+flops).
 
-The table below gives the two misses of fin1, both closed in fin2, and the
-setup slack of both runs.
+The table below gives the sign-off's figures of r12a against their limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 29 29
+   :widths: 30 16 54
 
    * - Item
      - Limit
-     - Fin1
-     - Fin2
-   * - Hold, both modes (in fin1 from ``scan_in[0]`` to the scan input of
-       ``g_lane[0].u_lane_rx.data_register[29]_reg``)
-     - at least 0 ps
-     - -2.4 ps at TT, -7.6 ps at FF (2 endpoints)
-     - +15.2 ps at TT, +4.6 ps at FF, +13.7 ps at SS
-   * - Data slew
-     - 320 ps
-     - 14 pins over, worst 338.1 ps at SS and 342.9 ps at FF
-     - no pin over, worst 288.3 ps at SS and 279.7 ps at FF
+     - Run r12a
    * - Setup, ``func`` at SS
      - at least 0 ps
-     - +76.8 ps
-     - +71.4 ps
+     - +106.5 ps
+   * - Setup, ``shift`` at SS
+     - at least 0 ps
+     - +321.2 ps
+   * - Hold, both modes
+     - at least 0 ps
+     - +23.7 ps at SS, +16.0 ps at TT, +5.7 ps at FF
+   * - Data slew
+     - 320 ps
+     - worst 280.4 ps at SS and 289.2 ps at FF
+   * - Capacitance
+     - 23.0 fF
+     - worst 14.7 fF at SS and 16.5 fF at FF
+   * - Static IR drop, each rail
+     - 3%
+     - 0.946% (section 8)
+   * - DRC, LVS and router
+     - none
+     - 0 DRC errors, 7 of 7 LVS checks passed, 0 router violations
 
-Two changes of the flow closed them. The repair after global route now aims
-15% below the slew limit, and in fin2 it added 34 buffers in 18 nets. The
-first round of the ECO stage repaired hold to 8 ps on the routed database,
-with 27 hold buffers for 41 endpoints, and routed the whole block again from
-its guides with no violation in 52.6 minutes. Its second round found setup at
-71.4 ps, hold at 4.6 ps and no miss, so the database passed on unedited. The
-worst capacitance is 17.3 fF at SS and 18.3 fF at FF, against 23.0 fF. DRC
-found no error, LVS passed 7 of 7 checks and the router left no violation.
+The block has 54,733 placed cells, of which 1,722 are hold buffers. The
+items below are open.
 
-The one item still open is the SRAM model of section 8. Every timing and
-power figure that passes through an SRAM rests on the typical view, and the
-block must be timed again when views of its own at each corner replace it.
-The timing model and the port budgets above are those of fin2, and the
-insertion delays of the table in section 3 are those of fin1.
+* The SRAM model of section 9. Every timing and power figure that passes
+  through an SRAM rests on the typical view, and the block must be timed
+  again when views of its own at each corner replace it. The least hold
+  slack at FF, 5.7 ps, is such a path, from ``u_framer.write_data[53]_reg``
+  to the write data of the SRAM of bank 2.
+* The timing model carries no OCV, so the chip's analysis must apply the
+  margins of section 6 and bound the reset ports as the block's SDC does.
+* The DRC deck ran on 59 of the die's 294 windows, and its 26,227 markers in
+  17 rules that stock blocks also break were not judged. The kit has no LVS
+  deck, so LVS traced the metal and vias of the GDS to the cells' pins and
+  extracted no device. Both took the SRAMs as their LEF pins.
+* The sign-off's comparison of the netlist with the RTL proves every
+  compare point but 9 of 32,457, bit 27 of the back-channel entry and of its
+  buffer rows, which rest on 20,000 random cycles. It compares with
+  ``scan_en`` and ``test_mode`` at 0, and the scan shift simulation covers
+  the chains.
+* The power takes its activity from a simulation without cell delays, so it
+  leaves out glitch power.
 
 
 Speed grade 17 GBd
 ==================
 
-The 17 GBd grade is the design of release 1.1 built anew with ``core_clk`` at
-1.0625 GHz. It keeps the function, ports, registers, outline and pins of
-release 1.1, so the die and the pin map of section 2 hold for it and the
-chip's floorplan needs no change between the grades. Its floorplan, power
-grid and scan are built by the same scripts.
+The 17 GBd grade builds the sources of release 1.2 with ``core_clk`` at
+0.941 ns (1.0625 GHz). It keeps the function, ports, registers, outline and
+pins of release 1.2, so the die and the pin map of section 2 hold for it and
+the chip's floorplan needs no change between the grades. Its floorplan,
+power grid and scan are built by the same scripts. The grade is not signed
+off.
 
 For the chip's integrator the grades differ in the core clock and in what
-follows from it. The figures that exist now are given below. Each comes from
-the specification's rules at the grade's period, as section 18 of the
-Argyle-SER link layer specification derives them, and none from a run of the
-grade.
+follows from it. The figures below come from the specification's rules at
+the grade's period, as section 18 of the Argyle-SER link layer specification
+derives them, and none from a run of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -544,9 +622,11 @@ The budgets that the neighbours must meet (section 5) are the same in both
 grades, and the time left inside the block for the ``core_clk`` ports
 shrinks with the period.
 
-The grade's timing model, port slacks, clock arrivals and power will come
-from its own sign-off run, which has not yet been made. The figures below
-are open until that run gives them.
+The grade's timing model, port slacks, clock arrivals and power come only
+from a sign-off run of the grade on the sources of release 1.2, which has
+not been made. The figures below are not measured. The grade's one build,
+run s17a, was made from the sources of release 1.1 and did not pass its
+sign-off, so none of its figures is given here.
 
 .. list-table::
    :header-rows: 1
@@ -555,25 +635,25 @@ are open until that run gives them.
    * - Figure
      - 17 GBd grade
    * - Timing model for the slow and fast corners (``make s17-views``)
-     - from the grade's sign-off run
+     - not measured
    * - Mean clock arrival at the port registers, each clock and corner
-     - from the grade's sign-off run
+     - not measured
    * - Port slack, each port group, both modes, SS, TT and FF
-     - from the grade's sign-off run
+     - not measured
    * - Setup and hold slack, both modes
-     - from the grade's sign-off run
+     - not measured
    * - Clock skew and insertion delay, each domain
-     - from the grade's sign-off run
+     - not measured
    * - Power and static IR drop
-     - from the grade's sign-off run
+     - not measured
    * - Acknowledgment latency at a frame boundary, RTL and final netlist
-     - from the grade's sign-off run
+     - not measured
    * - Gray pointer buses, delay and spread
-     - from the grade's sign-off run
+     - not measured
    * - Placed cells, SLVT share and scan chain lengths
-     - from the grade's sign-off run
+     - not measured
    * - Sign-off verdict
-     - from the grade's sign-off run
+     - not signed off
 
-The SRAM model of section 8 is the same in the grade, so its timing and
+The SRAM model of section 9 is the same in the grade, so its timing and
 power figures that pass through an SRAM will be estimates as well.

@@ -1195,9 +1195,10 @@ In CI at commit 93fed76 it reported 52.5 ns at the 1.000 ns core period.
 The acknowledgment latency report (``make nak-latency-report``) times every
 NAK of that sweep at each stage register, over eight seeds, on the RTL and
 on the final netlist, and judges the worst sample that met a frame boundary,
-less any core cycles spent waiting for one. On the netlists of routed-2,
-fin1 and fin2 it gave 53.4 ns, or 3 ``bc_clk`` cycles and 15.0 core cycles,
-on each, against 58.4 ns (runs/acceptance_reports.rst). That is the stage
+less any core cycles spent waiting for one. On the RTL and the final
+netlist of release 1.2, run r12a, it gave 53.4 ns, or 3 ``bc_clk`` cycles
+and 15.0 core cycles, against 58.4 ns, as on every earlier release
+(runs/acceptance_reports.rst). That is the stage
 count above with the synchronizer's best phase; the report does not simulate
 a synchronizer that resolves a cycle late.
 
@@ -1606,8 +1607,8 @@ from its bumps down to those pins adds a drop of its own, so the block's
 figure is only part of the 3%.
 
 The analysis adds 1.8 mW to each SRAM's own power, and the logic power comes
-from the activity of the sustained workload run. On run fin2 the block drew
-56.5 mW, as on run fin1. The figures are given below.
+from the activity of the sustained workload run. The figures of run r12a, the
+signed-off build of release 1.2, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1617,34 +1618,26 @@ from the activity of the sustained workload run. On run fin2 the block drew
      - Total power (mW)
      - Worst VDD drop (mV)
      - Worst VSS drop (mV)
-   * - Sign-off, run routed-2 (TT, 0.7 V)
-     - 57.4
-     - 3.6 (0.51%)
-     - 3.6 (0.52%)
-   * - Sign-off, run fin1 (TT, 0.7 V)
-     - 56.5
-     - 5.9 (0.84%)
-     - 9.0 (1.29%)
-   * - Sign-off, run fin2 (TT, 0.7 V)
-     - 56.5
-     - 5.9 (0.84%)
-     - 9.0 (1.29%)
+   * - Sign-off, run r12a (TT, 0.7 V)
+     - 56.49
+     - 6.42 (0.917%)
+     - 6.62 (0.946%)
 
-In run fin2 the block's grid drops 9.0 mV, 1.29% of 0.7 V and 1.43% of the
-0.63 V SS supply, under half of the limit. The chip's share is 9.9 mV at 0.63 V, for its grid
-above the block's M7 pins. That is the 18.9 mV that 3% allows at 0.63 V less
-the block's 9.0 mV, and the sum is also within the 21 mV of 0.7 V.
+The limit is shared out between the levels. Of the 18.9 mV that 3% allows at
+the 0.63 V SS supply, 9.0 mV is allotted to the block's grid and 9.9 mV at
+0.63 V to the chip's grid above the block's M7 pins. Their sum is also within
+the 21 mV of 0.7 V. In run r12a the block's grid drops 6.62 mV, 0.946% of
+0.7 V and 1.05% of 0.63 V, within the 9.0 mV allotted to it.
 
-The worst points of fin1 are clock buffers that stand in the island's
-channels and against its edges, where the M1 and M2 rails are short pieces
-between the macros (``clkbuf_5_3_0_core_clk_regs`` on VSS, the SRAM buffer
-``clkbuf_sram_6`` on VDD). In routed-2 no clock buffer stood there. The
-worst points of fin2 were not read.
+The worst point of both rails in r12a is the SRAM clock buffer
+``clkbuf_sram_6`` at (98.4, 111.5) um, at the north end of the island's
+middle channel, where the M1 and M2 rails are short pieces between the
+macros.
 
-The flow's own final report reads about 112 mV on the same database. It
-computes power at the slow corner with propagated default activity, which
-puts 16 mW into a 10 x 5 um patch of the CRC-32 logic, so its drop figure
-is not a measure of the grid.
+The flow's own final report reads 118 mV on r12a's database. It computes
+power at the slow corner with propagated default activity, which in run
+routed-2 put 16 mW into a 10 x 5 um patch of the CRC-32 logic, so its drop
+figure is not a measure of the grid.
 
 
 Clocking
