@@ -33,34 +33,10 @@ if {![info exists ::env(ODB)]} { stop "ODB is not set" }
 foreach path [list $::env(ODB) $sdc_path] {
   if {![file readable $path]} { stop "cannot read $path" }
 }
-if {[catch {read_db $::env(ODB)} message]} { stop "cannot read $::env(ODB): $message" }
-set block [ord::get_db_block]
-if {$block eq "NULL"} { stop "$::env(ODB) holds no block" }
+source [file dirname [info script]]/corner_database.tcl
+set block [read_corner_database $tag]
 
-set flavours {}
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} { dict set flavours $flavour 1 }
-}
-set library $flow_home/platforms/asap7/lib/NLDM
-foreach flavour [dict keys $flavours] {
-  set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-  foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${tag}_nldm_220123.lib] {
-    if {![file readable $library/asap7sc7p5t_$pattern]} { stop "no Liberty $library/asap7sc7p5t_$pattern" }
-    read_liberty $library/asap7sc7p5t_$pattern
-  }
-}
-if {![file readable $library/fakeram_256x64.lib]} { stop "no Liberty $library/fakeram_256x64.lib" }
-read_liberty $library/fakeram_256x64.lib
-
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  if {![file readable $::env(SPEF)]} { stop "cannot read SPEF $::env(SPEF)" }
-  read_spef $::env(SPEF)
-} else {
-  source $flow_home/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+read_corner_parasitics
 
 suppress_message STA 1010
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]

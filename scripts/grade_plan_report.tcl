@@ -45,31 +45,9 @@ set tag   [dict get {slow SS fast FF} $corner]
 set check [dict get {slow setup fast hold} $corner]
 set delay [dict get {slow max fast min} $corner]
 
-if {[catch {read_db $::env(ODB)} message]} { stop "cannot read $::env(ODB): $message" }
-set block [ord::get_db_block]
-if {$block eq "NULL"} { stop "$::env(ODB) holds no block" }
+source [file dirname [info script]]/corner_database.tcl
+set block [read_corner_database $tag]
 set micron [$block getDbUnitsPerMicron]
-
-# Liberty of the Vt flavours that the database uses
-set flavours {}
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} { dict set flavours $flavour 1 }
-}
-if {![dict size $flavours]} { stop "no ASAP7 standard cells in $::env(ODB)" }
-
-set library $flow_home/platforms/asap7/lib/NLDM
-foreach flavour [dict keys $flavours] {
-  set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-  foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${tag}_nldm_220123.lib] {
-    set path $library/asap7sc7p5t_$pattern
-    if {![file readable $path]} { stop "no Liberty $path" }
-    read_liberty $path
-  }
-}
-if {![file readable $library/fakeram_256x64.lib]} { stop "no Liberty $library/fakeram_256x64.lib" }
-read_liberty $library/fakeram_256x64.lib
 
 if {[catch {read_spef $::env(SPEF)} message]} { stop "cannot read SPEF $::env(SPEF): $message" }
 
