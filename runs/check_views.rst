@@ -431,3 +431,8 @@ Shift SDC                  Corner  Result                 Worst setup, hold (ps)
 commit 447b3be's           SS      fail, 4,862 untimed    none
 =========================  ======  =====================  ==========================
 
+
+The clone of run r12a then wrote its own views from the same database with
+``make -j2 views NUM_CORES=4`` at commit 103594b, and after its release
+sign-off ``make check-views`` read them back against that sign-off's
+report. Every item passed, with the figures above.

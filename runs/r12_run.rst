@@ -115,7 +115,19 @@ The sign-off ended::
    SIGNOFF PASS argyle_ser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check is not applicable in a run that writes the record. The
-table below compares the sign-off's figures with those of release 1.1.
+record was committed at 103594b, the clone brought to that commit, and
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on the same build
+ended::
+
+   SIGNOFF PASS argyle_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing 21 of 21 figures. A first attempt at it
+failed at once, since ``make views`` had been started beside it and both
+wrote the patched sources under build/src at the same time (``cp: target
+'build/src.new/': No such file or directory``). The sign-off ran again
+alone, and the views were written in that first attempt, which had
+completed them. The table below compares the sign-off's figures with those
+of release 1.1.
 
 =============================  ==================  ==================
 Figure                         1.1, run eco1e      1.2, run r12a
