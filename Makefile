@@ -61,10 +61,12 @@ copies = $(addprefix $(INPUTS)/,$(1))
 
 # The frozen RTL and bench are locked, so each release applies its
 # changes to a copy under $(BUILD)/src: ECO 1's REPLAY_TIMEOUTS (release
-# 1.1), then the input-register resets and the replay timer of release
-# 1.2 with their bench cases.
+# 1.1), the input-register resets and the replay timer of release 1.2
+# with their bench cases, then the elastic-buffer reset handshake of
+# release 1.3.
 SOURCES      := $(BUILD)/src
-BASE_PATCHES := eco/rtl.patch eco/tb.patch patches/rtl.patch patches/tb.patch
+BASE_PATCHES := eco/rtl.patch eco/tb.patch patches/rtl.patch patches/tb.patch \
+                patches/buffer_reset.patch
 
 .PHONY: sources
 sources: $(SOURCES)/design.json
