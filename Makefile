@@ -506,9 +506,10 @@ SCAN_NETLIST    ?= $(RESULTS)/6_final.v
 SCAN_CHAINS     ?= $(FLOW_BUILD)/scan_chains_cts.txt
 NAK_NETLIST     ?= $(RESULTS)/6_final.v
 NAK_DESIGN      ?= $(SOURCES)/design.json
+BUFFER_RESET_SOURCE ?= $(SOURCES)/rtl/buffer_reset.sv
 
 .PHONY: xstate gray-bus-report path-class-report clock-tree-report nak-latency-report \
-        cell-mix-report scan-shift-sim own-checks
+        cell-mix-report scan-shift-sim buffer-reset-proof own-checks
 
 # The RTL by default; XSTATE_SOURCE=netlist simulates build/flow/synth.v
 xstate: $(XSTATE_DESIGN)
@@ -539,11 +540,16 @@ cell-mix-report:
 scan-shift-sim:
 	REPORT=$(OWN_REPORTS)/scan_shift.txt scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
+# The frozen rtl/buffer_reset.sv, given as BUFFER_RESET_SOURCE, must fail
+buffer-reset-proof: $(SOURCES)/design.json
+	REPORT=$(OWN_REPORTS)/buffer_reset_proof.txt WORK=$(BUILD)/buffer_reset_proof \
+	  scripts/buffer_reset_proof.sh $(BUFFER_RESET_SOURCE)
+
 # Runs every script, then fails if any failed
 own-checks:
 	@status=0; \
 	for target in xstate gray-bus-report clock-tree-report nak-latency-report gated-register-report \
-	              cell-mix-report scan-shift-sim; do \
+	              cell-mix-report scan-shift-sim buffer-reset-proof; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -251,11 +251,14 @@ are from the runs named in section 1.
        simulation do not show it.
      - high
      - Each side's synchronized reset is retimed through two further flops
-       before any logic uses it, and a leader and follower handshake ensures
+       before its pointers use it, and a leader and follower handshake ensures
        that no side clears its pointers while the other may still use them.
-     - ``+test=resets`` with resets at many phases in mid-traffic, sign-off
-       clock-domain crossing check
-     - Bench passes. Crossing check not yet run.
+       The leader's ``side_reset`` also takes the synchronized reset itself,
+       so that a reset asserted again during a handshake cannot end it early.
+     - ``+test=resets`` with resets at many phases in mid-traffic and resets
+       asserted again during a handshake, sign-off clock-domain crossing
+       check, ``make buffer-reset-proof``
+     - pass
    * - C5
      - Two register reads during active video. Each control frame takes 56
        write cycles in which no video is taken, so the lane buffers gain 11.3

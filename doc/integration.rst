@@ -206,7 +206,10 @@ an edge of its clock, so each clock must run while its reset is held.
 No order of release is required. Each elastic buffer clears both of its sides
 when either domain's reset is asserted, and accepts entries again once a
 handshake between its two sides, which needs both clocks running, has
-completed. At power-up all six resets can be asserted together and released
+completed. A reset may follow another at any spacing and be held for any
+length. One asserted before the handshake of an earlier reset has completed
+starts the handshake again, and it completes after the last release. At
+power-up all six resets can be asserted together and released
 in any order after the clocks run. The bench releases the four lanes, then
 the back channel, then the core. A domain can also be reset alone while the
 others run, as section 2.5 of the Argyle-SER link layer specification gives.

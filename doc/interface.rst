@@ -890,6 +890,11 @@ and after its domain's reset is given below.
        each buffer's handshake completes, and the deskew locks again at the
        next column of BS or SR symbols.
 
+A reset that follows another before the elastic buffers' handshakes have
+completed acts as any other reset. Each buffer's handshake starts again and
+completes after the last release, and the table above then holds from that
+release.
+
 A lane reset alone leaves the other lanes, the back channel and the line
 running. The deskew drops lock, the frame in progress is closed, and the line
 carries fill frames and replays until the deskew locks again. A back-channel

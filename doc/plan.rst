@@ -175,13 +175,17 @@ Each ``buffer_reset`` works in the following steps.
    ``reset_sync`` output is released in the side's own clock.
 
 2. Two further plain flops in the side's clock retime that output into the
-   side's reset request. No flop outside ``reset_sync`` ever sees an
-   asynchronous assertion, so a reset that falls just before a clock edge
-   cannot clear some pointer bits on one edge and the rest on the next.
+   side's reset request. The pointers and flags see a reset only through the
+   request and the registered ``side_reset``, so a reset that falls just
+   before a clock edge cannot clear some pointer bits on one edge and the
+   rest on the next.
 
-3. The write side is the leader. Its ``side_reset`` is set by its request and
-   stays set until it has seen the read side's ``side_reset`` high through a
-   ``sync_2ff``.
+3. The write side is the leader. Its ``side_reset`` is set by the
+   ``reset_sync`` output and by its request, and stays set until it has seen
+   the read side's ``side_reset`` high through a ``sync_2ff``. Since the
+   ``reset_sync`` output asserts with the port, ``side_reset`` is set from
+   the first write-clock edge after any reset is asserted and cannot fall
+   before that reset's request has ended.
 
 4. The read side is the follower. Its ``side_reset`` is set by its request and
    stays set until it has seen the leader's ``side_reset``, through a
@@ -196,6 +200,13 @@ its flags at zero and accepts nothing. The write side drops an entry offered
 while it is not ready and marks the next entry that it writes with ``gap``.
 Each side clears its pointers only while in reset, and its peer leaves reset
 only after seeing that, so no stale pointer is used.
+
+With the read clock faster than the write clock, as in every buffer of the
+block, the steps hold for any sequence of resets of either domain at any
+spacing and length. A reset asserted before the handshake of an earlier one
+has completed starts it again, and the handshake completes once both clocks
+run and no reset is held. The read side never takes an entry that the write
+side wrote before its last clear.
 
 Reset of one domain alone
 -------------------------
