@@ -63,10 +63,10 @@ copies = $(addprefix $(INPUTS)/,$(1))
 # changes to a copy under $(BUILD)/src: ECO 1's REPLAY_TIMEOUTS (release
 # 1.1), the input-register resets and the replay timer of release 1.2
 # with their bench cases, then the elastic-buffer reset handshake of
-# release 1.3.
+# release 1.3 with its bench case.
 SOURCES      := $(BUILD)/src
 BASE_PATCHES := eco/rtl.patch eco/tb.patch patches/rtl.patch patches/tb.patch \
-                patches/buffer_reset.patch
+                patches/buffer_reset.patch patches/buffer_reset_tb.patch
 
 .PHONY: sources
 sources: $(SOURCES)/design.json
@@ -131,8 +131,8 @@ SEEDS      ?= 2-21
 SWEEP_JOBS ?= 2
 
 .PHONY: seed-sweep
-seed-sweep:
-	tests/seed_sweep.sh $(subst -, ,$(SEEDS)) $(SWEEP_JOBS)
+seed-sweep: $(SOURCES)/design.json
+	DESIGN_JSON=$(SOURCES)/design.json tests/seed_sweep.sh $(subst -, ,$(SEEDS)) $(SWEEP_JOBS)
 
 # ----------------------------------------------------------------------
 # Synthesis, then scan flops

@@ -5,9 +5,11 @@
 # ----------------------------------------------------------------------
 
 # Usage: tests/seed_sweep.sh FIRST LAST [JOBS]
-# SWEEP_RUNS limits the runs (for example "test=collisions test=resets").
-# RTL_PATCH names a patch applied to a copy of rtl/ first, to see the bench
-# fail on a fault. REPORT names the report file.
+# DESIGN_JSON names the sources (make seed-sweep gives the patched copy
+# under build/src). SWEEP_RUNS limits the runs (for example
+# "test=collisions test=resets"). RTL_PATCH names a patch applied to a copy
+# of the RTL first, to see the bench fail on a fault. REPORT names the
+# report file.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -40,12 +42,15 @@ done
 # Sources and runs from design.json
 # ----------------------------------------------------------------------
 
-python3 - "$work" << 'EOF' || fail "cannot read the bench of design.json"
+design_json=${DESIGN_JSON:-design.json}
+[ -r "$design_json" ] || fail "no $design_json"
+
+python3 - "$work" "$design_json" << 'EOF' || fail "cannot read the bench of $design_json"
 import json
 import sys
 
 work = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 with open(work + "/sources.list", "w") as sources:
     sources.write("\n".join(design["files"] + bench["files"]) + "\n")
@@ -65,12 +70,13 @@ for file in "${sources[@]}"; do
 done
 
 rm -rf "$work/rtl"
-rtl_dir=rtl
+rtl_dir=$(dirname "${sources[0]}")
+tb_dir=$(dirname "${sources[-1]}")
 if [ -n "${RTL_PATCH:-}" ]; then
   [ -r "$RTL_PATCH" ] || fail "no patch $RTL_PATCH"
-  cp -r rtl "$work/rtl"
-  patch -s -p1 -d "$work" < "$RTL_PATCH" || fail "patch $RTL_PATCH does not apply to rtl/"
-  sources=("${sources[@]/#rtl\//$work/rtl/}")
+  cp -r "$rtl_dir" "$work/rtl"
+  patch -s -p1 -d "$work" < "$RTL_PATCH" || fail "patch $RTL_PATCH does not apply to $rtl_dir"
+  sources=("${sources[@]/#$rtl_dir\//$work/rtl/}")
   rtl_dir=$work/rtl
 fi
 top=$(cat "$work/top.txt")
@@ -80,11 +86,11 @@ mapfile -t runs < "$work/runs.list"
 if [ -n "${SWEEP_RUNS:-}" ]; then
   read -r -a wanted <<< "$SWEEP_RUNS"
   for run in "${wanted[@]}"; do
-    printf '%s\n' "${runs[@]}" | grep -qx -- "+$run" || fail "no bench run +$run in design.json"
+    printf '%s\n' "${runs[@]}" | grep -qx -- "+$run" || fail "no bench run +$run in $design_json"
   done
   runs=("${wanted[@]/#/+}")
 fi
-[ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench runs"
+[ ${#runs[@]} -gt 0 ] || fail "$design_json lists no bench runs"
 
 # ----------------------------------------------------------------------
 # Models and build
@@ -105,7 +111,8 @@ endmodule
 EOF
 
 stale=1
-if [ -x "$work/obj/bench" ] && [ -z "${RTL_PATCH:-}" ] && [ ! -e "$work/obj/patched" ]; then
+if [ -x "$work/obj/bench" ] && [ -z "${RTL_PATCH:-}" ] && [ ! -e "$work/obj/patched" ] \
+   && [ "$(cat "$work/obj/design" 2>/dev/null)" = "$design_json" ]; then
   stale=$(find "${sources[@]}" scripts/cell_models.sh "$0" -newer "$work/obj/bench" | wc -l)
 fi
 if [ "$stale" -gt 0 ]; then
@@ -114,9 +121,10 @@ if [ "$stale" -gt 0 ]; then
   timeout 1800 verilator --binary --timing --assert --timescale 1ns/1ps -j 2 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique --Mdir "$work/obj" --top-module "$top" -o bench \
-    -Itb -I"$rtl_dir" "$work/fakeram_256x64.v" "$work/clock_gate_cell.sv" "${sources[@]}" \
+    -I"$tb_dir" -I"$rtl_dir" "$work/fakeram_256x64.v" "$work/clock_gate_cell.sv" "${sources[@]}" \
     > "$work/build.log" 2>&1 || fail "the bench did not build (log $work/build.log)"
   [ -z "${RTL_PATCH:-}" ] || echo "$RTL_PATCH" > "$work/obj/patched"
+  echo "$design_json" > "$work/obj/design"
 fi
 [ -x "$work/obj/bench" ] || fail "no bench binary in $work/obj"
 
@@ -190,7 +198,7 @@ outcome=PASS
 [ $failures -eq 0 ] || outcome=FAIL
 {
   echo "seed_sweep: $outcome"
-  echo "bench: $top, RTL of design.json${RTL_PATCH:+ with $RTL_PATCH}, Verilator with assertions, +verilator+seed+1"
+  echo "bench: $top, RTL of $design_json${RTL_PATCH:+ with $RTL_PATCH}, Verilator with assertions, +verilator+seed+1"
   echo "seeds: $first to $last, ${#runs[@]} runs, $jobs jobs, $seconds s"
   echo
   printf '%s\n' "${lines[@]}"
