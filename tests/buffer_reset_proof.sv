@@ -7,13 +7,12 @@
 // buffer reduced to four entries and cleared as bc_fifo and lane_fifo
 // clear them. Both port resets change at any global step, so every
 // sequence of resets of either domain at any spacing and length is
-// covered. The write clock is two to WRITE_HALF_MAX times slower than
-// the read clock, with any phase and jitter within that range, as the
-// lane and back-channel clocks are against core_clk.
+// covered. The read clock toggles at every step and the write clock after
+// two or more, so the write clock is at least twice as slow, with any
+// phase, as the lane and back-channel clocks are against core_clk.
 
 module buffer_reset_proof #(
-  parameter int WRITE_HALF_MAX = 4,
-  parameter int QUIET_LIMIT    = 120
+  parameter int QUIET_EDGES = 14
 ) (
   input logic write_clock,
   input logic read_clock,
@@ -113,40 +112,42 @@ module buffer_reset_proof #(
   // Clocks
   // ----------------------------------------------------------------------
 
-  // The read clock toggles at every global step, the write clock after
-  // two to WRITE_HALF_MAX steps.
-  logic [3:0] write_phase;
-  logic [5:0] power_on;
+  logic [1:0] write_phase;
+  logic [2:0] power_on;
   logic       started;
   logic       previous_write_clock;
   logic       previous_read_clock;
+  logic       write_edge;
+  logic       read_edge;
 
-  // Power-on reset of both domains, long enough to set every flop
-  initial power_on = 6'd0;
+  assign write_edge = write_clock & !previous_write_clock;
+  assign read_edge  = read_clock & !previous_read_clock;
 
-  assign started = power_on == 6'd40;
+  // Power-on reset of both domains for six write clock edges, enough to
+  // set every flop of both sides
+  initial power_on = 3'd0;
+
+  assign started = power_on == 3'd6;
 
   always @($global_clock) begin
-    if (!started) begin
-      power_on <= power_on + 6'd1;
+    previous_write_clock <= write_clock;
+    previous_read_clock  <= read_clock;
+    if (!started & write_edge) begin
+      power_on <= power_on + 3'd1;
     end
-    previous_write_clock     <= write_clock;
-    previous_read_clock      <= read_clock;
     if (write_clock != previous_write_clock) begin
-      write_phase <= 4'd1;
-    end else if (write_phase < 4'd15) begin
-      write_phase <= write_phase + 4'd1;
+      write_phase <= 2'd1;
+    end else if (write_phase < 2'd3) begin
+      write_phase <= write_phase + 2'd1;
     end
   end
 
+  initial write_phase = 2'd2;
+
   always @* begin
-    if (power_on != 6'd0) begin
-      assume (read_clock != previous_read_clock);
-      if (write_clock != previous_write_clock) begin
-        assume (write_phase >= 4'd2);
-      end else begin
-        assume (write_phase < WRITE_HALF_MAX);
-      end
+    assume (read_clock != previous_read_clock);
+    if (write_clock != previous_write_clock) begin
+      assume (write_phase >= 2'd2);
     end
     if (!started) begin
       assume (!write_port_reset_n);
@@ -161,17 +162,12 @@ module buffer_reset_proof #(
   // Entries written since the write side's last clear, and not yet read.
   // Both sides' flops take at an edge what their inputs were one global
   // step earlier, so the record follows one step behind them.
-  logic       write_edge;
-  logic       read_edge;
   logic       previous_write_taken;
   logic       previous_read_taken;
   logic [2:0] previous_write_binary;
   logic [2:0] previous_read_binary;
   logic       previous_write_cleared;
   logic [3:0] written;
-
-  assign write_edge = write_clock & !previous_write_clock;
-  assign read_edge  = read_clock & !previous_read_clock;
 
   always @($global_clock) begin
     previous_write_taken   <= write_ready & write_valid & !full;
@@ -194,14 +190,14 @@ module buffer_reset_proof #(
     end
   end
 
-  // Steps since both port resets were last high
-  logic [9:0] quiet;
+  // Write clock edges since both port resets were last high
+  logic [3:0] quiet;
 
   always @($global_clock) begin
     if (!write_port_reset_n | !read_port_reset_n) begin
-      quiet <= 10'd0;
-    end else if (quiet < QUIET_LIMIT) begin
-      quiet <= quiet + 10'd1;
+      quiet <= 4'd0;
+    end else if (write_edge & (quiet < QUIET_EDGES)) begin
+      quiet <= quiet + 4'd1;
     end
   end
 
@@ -209,7 +205,7 @@ module buffer_reset_proof #(
     if (started) begin
 
       // Both sides ready after a quiet period
-      if (quiet == QUIET_LIMIT) begin
+      if (quiet == QUIET_EDGES) begin
         assert (write_ready);
         assert (read_ready);
       end
