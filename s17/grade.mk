@@ -3,7 +3,7 @@
 # 17 GBd speed grade, core_clk at 941 ps
 # ----------------------------------------------------------------------
 
-# Included by the Makefile. The grade builds the sources of release 1.2
+# Included by the Makefile. The grade builds the sources of release 1.3
 # through the 1.0 stages, in a folder of its own, with its own settings
 # and constraints (s17/flow, s17/constraints). Each s17-X target runs the
 # 1.0 target X there.
@@ -19,7 +19,7 @@ S17_STAGES   := synth floorplan place check-floorplan place-report floorplan-pic
 .PHONY: s17-sources $(addprefix s17-,$(S17_STAGES)) s17-check-views s17-signoff s17-own-checks s17-restart
 
 # ----------------------------------------------------------------------
-# Sources of release 1.2 at the grade's period
+# Sources of release 1.3 at the grade's period
 # ----------------------------------------------------------------------
 
 s17-sources: $(S17_SOURCES)/design.json

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------
 # argyle_ser.toml
-# Sign-off configuration of the flat block, release 1.2
+# Sign-off configuration of the flat block, release 1.3
 # ----------------------------------------------------------------------
 
 include = "signoff/argyle_ser.limits.toml"
 design  = "build/src/design.json"
 
 # The sources are the frozen RTL and bench with the patches of releases
-# 1.1 and 1.2 (make sources).
+# 1.1, 1.2 and 1.3 (make sources).
 
 [files]
 synth = "build/flow/synth.v"
