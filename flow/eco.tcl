@@ -60,6 +60,59 @@ if {!$setup_miss && !$hold_miss && !$slew_miss} {
   write_status clean
   exit 0
 }
+
+# ----------------------------------------------------------------------
+# Last round
+# ----------------------------------------------------------------------
+
+# The last round may not route again. repair_design times on estimated
+# wires, which read a few ps under the extraction, so slew misses of a few
+# ps can outlive the edited rounds (r13a: the line buffer's clock gate SE
+# pins at 321.7 ps of 320). Each driver of a pin over its slew limit moves
+# to the next faster Vt flavour, whose footprint and pins are the same, so
+# no wire changes and the extraction stays valid. Any miss left fails.
+if {!$::env(ARGYLE_ECO_EDIT) && $slew_miss && !$setup_miss && !$hold_miss && !$cap_count} {
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set db [ord::get_db]
+
+  for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] > 0} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins [regexp -all -inline -line {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $text]
+    if {![llength $pins]} { error "eco: round $round, slew misses that the report does not list:\n$text" }
+
+    set swapped {}
+    foreach {line pin} $pins {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [$driver instance]]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)(_ASAP7_75t_(R|L))$} $master -> base suffix]} {
+          error "eco: round $round, driver [$inst getName] of $pin ($master) has no faster flavour"
+        }
+        set target [$db findMaster $base[dict get $faster $suffix]]
+        if {$target eq "NULL"} { error "eco: round $round, no master $base[dict get $faster $suffix]" }
+        if {[lsearch $swapped [$inst getName]] >= 0} continue
+        $inst swapMaster $target
+        lappend swapped [$inst getName]
+        puts "eco: round $round, pass $pass, [$inst getName] $master -> [$target getName] for $pin"
+      }
+    }
+  }
+
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew_count  [sta::max_slew_violation_count]
+  set cap_count   [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d after Vt swaps, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $round $setup_worst $hold_worst $slew_count $cap_count]
+  if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin && !$slew_count && !$cap_count} {
+    write_db $::env(ARGYLE_ECO_ODB)
+    write_status clean
+    exit 0
+  }
+}
+
 if {!$::env(ARGYLE_ECO_EDIT)} {
   error [format "eco: misses left after the last round: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance" \
     $setup_worst $hold_worst $slew_count $cap_count]
