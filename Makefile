@@ -71,10 +71,14 @@ BASE_PATCHES := eco/rtl.patch eco/tb.patch patches/rtl.patch patches/tb.patch \
 .PHONY: sources
 sources: $(SOURCES)/design.json
 
+# apply.sh keeps the dates of files whose content is unchanged, so the
+# stamp is touched here. Without it every target that reads the sources
+# wrote them again, and two such targets started together collided.
 ifeq ($(GRADE),)
 $(SOURCES)/design.json: $(RTL_FILES) $(wildcard tb/*.sv) design.json doc/interface.rst \
                         $(BASE_PATCHES) eco/apply.sh
 	eco/apply.sh $(SOURCES) $(BASE_PATCHES)
+	touch $@
 endif
 
 $(SOURCES)/rtl/%.sv: $(SOURCES)/design.json ;

@@ -27,6 +27,7 @@ s17-sources: $(S17_SOURCES)/design.json
 $(S17_SOURCES)/design.json: $(RTL_FILES) $(wildcard tb/*.sv) design.json doc/interface.rst \
                             $(S17_PATCHES) eco/apply.sh
 	eco/apply.sh $(S17_SOURCES) $(S17_PATCHES)
+	touch $@
 
 # ----------------------------------------------------------------------
 # Stages
