@@ -436,3 +436,17 @@ The clone of run r12a then wrote its own views from the same database with
 ``make -j2 views NUM_CORES=4`` at commit 103594b, and after its release
 sign-off ``make check-views`` read them back against that sign-off's
 report. Every item passed, with the figures above.
+
+11. Views of release 1.3
+------------------------
+
+The clone of run r13a wrote the views of release 1.3 from its final
+database with ``make -j2 views NUM_CORES=2`` at commit 8a8bf21, in 6
+minutes, and ``make check-views`` read them back against the report of
+its ``--record`` sign-off (SIGNOFF PASS), in 1 minute. All 57 items
+passed. The mode SDCs give the sign-off's slacks within 0.034 ps, and the
+netlists hold 54,707 instances without physical cells and 469,619 with
+them, of 175 masters. The timing model's margin item read::
+
+   PASS  model_without_ocv        840 ports, derated flat slack up to 26.102 ps (setup, scan_out[15]) and 42.624 ps (hold, scan_out[15]) below the model's, margin 30.0 and 50.0 ps (model_margin.txt)
+   PASS  model_without_ocv        840 ports, derated flat slack up to 14.605 ps (setup, scan_in[14]) and 27.102 ps (hold, scan_out[15]) below the model's, margin 20.0 and 30.0 ps (model_margin.txt)

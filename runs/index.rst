@@ -368,18 +368,28 @@ with taps, without the SRAMs.
      - 0 at the router and the deck
      - 8,553
      - 54,733 (1,722 hold buffers)
+   * - r13a, release 1.3 from a clean clone
+     - 10eb32b, 8a8bf21
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +90.1 (sign-off, SS)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 at the router and the deck
+     - 8,553
+     - 54,699 (1,710 hold buffers)
 
 The records of these runs are in place_fir_taps.rst, first_routed_pass.rst,
 full_signoff_routed1.rst (the logic and deck groups on routed-1) and
 second_routed_pass.rst, clock_tree_trials.rst (t0 to t9), closure_run.rst
 (fin1 and fin2, and g1), eco_routing.rst (e2 to e5), eco1_run.rst (eco1a to
 eco1e and trials t1, f1, r2, p2, p2b, p3, a to i and j of ECO 1, with the worst path of each class of the 1.1
-database, and rel11), s17_run.rst (the grade's plan and run s17a), r12_run.rst (release 1.2, run r12a),
+database, and rel11), s17_run.rst (the grade's plan and run s17a), r12_run.rst (release 1.2, run r12a), r13_run.rst (release 1.3, run r13a),
 hold_buffers.rst (hold buffers of routed-2 and fin1 by stage, class
 and corner), power_grid.rst
 (routed-2's drop figures), and, for the floorplan check's failing input,
 check_floorplan_macro_in_channel.rst. Runs that are not flow runs have
 records of their own: bench_seed_sweep.rst (every bench run over 20 seeds),
 acceptance_reports.rst (Gray-bus and acknowledgment latency reports),
-check_views.rst (hand-off views of routed-2, fin1 and r12a read back) and
+check_views.rst (hand-off views of routed-2, fin1, r12a and r13a read back) and
 clock_tree_report_leaf_slow.rst (the clock-tree script on a bad input).
