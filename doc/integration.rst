@@ -19,13 +19,17 @@ The block
 signal ports and one supply pair. Signal routing uses M1 to M7, so M8 and M9
 are free over the whole block for the chip's grid and routes.
 
-These notes describe release 1.2. Its figures are those of run r12a, a
-clean-clone build of release 1.2 to GDS whose full sign-off passed. The
-clone was made at commit 1a043f7, built on from placement at commit
-f75ac8d, and signed off at commit a2e7772, whose changes after f75ac8d are
-documents and bench patches only. Every measured figure in these notes is
-r12a's, and none is kept from an older run. Section 10 gives the sign-off and
-what is open. The ports and their behaviour are specified in the Argyle-SER
+These notes describe release 1.3. Its figures are those of run r13a, a
+clean-clone build of release 1.3 to GDS whose full sign-off passed. The
+clone was made at commit 10eb32b and built from synthesis to GDS by ``make
+final NUM_CORES=8``, with the third round of its ECO stage run by hand
+with the recipe's commands (run record of r13a, section 4). It was signed
+off at commit 8a8bf21 and with the release bars at commit 9736983; the
+commits after 10eb32b change documents, the bench patch, scripts, the
+Makefile and the ECO stage's last round, and none of them reran a stage.
+Every measured figure in these notes is r13a's, and none is kept from an
+older run. Section 10 gives the sign-off and what is open. The ports and
+their behaviour are specified in the Argyle-SER
 interface specification, and the design behind them in the Argyle-SER link
 layer specification. Section 11 gives the 17 GBd speed grade, which keeps
 the die and the pins.
@@ -39,7 +43,7 @@ the north and south edges on M5 (0.024 x 0.240 um). They are placed by the
 floorplan scripts from the data flow, as section 13.4 of the Argyle-SER link
 layer specification describes. The table below gives the order of each edge
 from its south or west end and the span of the pin centres of each group in
-the abstract of r12a.
+the abstract of r13a.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +52,7 @@ the abstract of r12a.
    * - Edge
      - Layer
      - Ports, from the south or west end
-     - Span in r12a (um)
+     - Span in r13a (um)
    * - West
      - M4
      - Four slices of a quarter of the edge, lane 3 south and lane 0 north.
@@ -68,12 +72,12 @@ the abstract of r12a.
    * - North
      - M5
      - ``stream_in[0]`` to ``stream_in[255]`` over the SRAM island
-     - x 50.4 to 140.9
+     - x 50.5 to 141.0
    * - South
      - M5
      - ``stream_out[0]`` to ``stream_out[255]``, bit b at the x of
        ``stream_in[b]``
-     - x 50.4 to 140.9
+     - x 50.5 to 141.0
    * - South
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``,
@@ -128,7 +132,7 @@ Each clock has its own tree, so the block's registers see their clock later
 than its pin. The table below gives the sign-off's mean clock arrival at the
 port registers of each clock, which the port budgets of section 5 count
 from, and the latest sink of each tree from the project's clock-tree script,
-both from run r12a. The sinks of a clock are its register and SRAM clock
+both from run r13a. The sinks of a clock are its register and SRAM clock
 pins, with the eight SRAMs among those of ``core_clk``.
 
 .. list-table::
@@ -143,54 +147,56 @@ pins, with the eight SRAMs among those of ``core_clk``.
      - Latest sink FF (ps)
      - Sinks
    * - ``core_clk``
-     - 245.6
-     - 187.7
-     - 157.5
-     - 272.5
-     - 183.6
+     - 247.1
+     - 188.6
+     - 157.9
+     - 285.0
+     - 185.9
      - 6,464
    * - ``lane0_clk``
-     - 172.9
-     - 126.3
-     - 102.0
-     - 182.4
-     - 110.4
+     - 175.7
+     - 128.4
+     - 103.6
+     - 185.2
+     - 112.8
      - 883
    * - ``lane1_clk``
-     - 167.9
-     - 122.9
-     - 99.5
-     - 180.9
-     - 108.7
+     - 168.2
+     - 123.2
+     - 99.7
+     - 179.2
+     - 110.4
      - 883
    * - ``lane2_clk``
-     - 170.6
-     - 124.6
-     - 100.5
-     - 183.8
-     - 108.6
+     - 169.0
+     - 123.6
+     - 99.8
+     - 179.8
+     - 106.6
      - 883
    * - ``lane3_clk``
-     - 180.3
-     - 131.5
-     - 105.9
-     - 190.1
-     - 114.4
+     - 177.8
+     - 129.5
+     - 104.1
+     - 193.7
+     - 112.9
      - 883
    * - ``bc_clk``
-     - 150.7
-     - 109.3
-     - 87.7
-     - 163.0
-     - 93.6
+     - 150.1
+     - 108.8
+     - 87.2
+     - 160.7
+     - 92.4
      - 324
 
-The clock-tree script finds the largest skew in ``core_clk``, 63.1 ps at SS
-and 53.0 ps at FF, from the SRAM clock pins, which the tree reaches first, to
-the latest registers. No other tree has more than 16.0 ps. Every skew is
+The clock-tree script finds the largest skew in ``core_clk``, 43.6 ps at SS
+and 33.9 ps at FF. At SS it lies between two SRAM clock pins, with the SRAM
+of bank 4 clocked earliest and that of bank 3 latest, and at FF between a
+line-buffer register and the SRAM of bank 3. No other tree has more than
+23.0 ps. Every skew is
 within the specification's 80 ps and every insertion delay within its
-350 ps. The sign-off finds the ``core_clk`` port registers within 18.5 ps of
-their mean arrival at SS, 19.8 ps at TT and 21.6 ps at FF (50 ps allowed).
+350 ps. The sign-off finds the ``core_clk`` port registers within 27.4 ps of
+their mean arrival at SS, 23.6 ps at TT and 22.2 ps at FF (50 ps allowed).
 
 
 Resets
@@ -286,7 +292,7 @@ derives them. In ``func`` the scan ports are idle and keep 200 ps each way,
 and ``scan_en`` is held at 0. In ``shift`` the tester's budget for
 ``scan_en`` holds against every clock, since ``scan_en`` reaches the clock
 gates of every domain. ``test_mode`` is static in each mode and has no
-budget. In run r12a every port met its budget in both modes at SS, TT and
+budget. In run r13a every port met its budget in both modes at SS, TT and
 FF.
 
 The display's deserializer, which drives the back channel, must also keep
@@ -326,11 +332,11 @@ of the Argyle-SER link layer specification.
 Timing model
 ============
 
-The hand-off views are written from the final database of run r12a: the
+The hand-off views are written from the final database of run r13a: the
 abstract, the netlists with and without physical cells, the SPEF of each
 corner, the GDS, and an SDC of each mode and a timing model for the slow and
 the fast corner. The typical corner has no views. ``make check-views`` read
-them back against r12a's sign-off and passed. The model is written with the
+them back against r13a's sign-off and passed. The model is written with the
 clock trees propagated, so every arc of it carries the insertion delay of its
 clock up to the register at the port.
 
@@ -342,8 +348,9 @@ therefore take the margins below from the setup and hold slack of every path
 that starts or ends at a signal port of the block. The margins are kept in
 ``flow/model_margin.txt``, and ``make check-views`` fails when the flat
 block's slack with the 5% derates falls further below the model's at any
-port. They are the largest differences measured on the views of release
-1.2, rounded up to the next 5 ps.
+port. They were set on the views of release 1.2, as its largest differences
+rounded up to the next 5 ps. The table below gives them with the largest
+differences measured on the views of run r13a.
 
 .. list-table::
    :header-rows: 1
@@ -356,24 +363,24 @@ port. They are the largest differences measured on the views of release
      - Largest hold difference (ps)
    * - SS
      - 30
-     - 26.8 (``scan_out[15]``)
+     - 26.1 (``scan_out[15]``)
      - 50
-     - 45.0 (``scan_out[15]``)
+     - 42.6 (``scan_out[15]``)
    * - FF
      - 20
-     - 15.5 (``stream_in[30]``)
+     - 14.6 (``scan_in[14]``)
      - 30
-     - 28.0 (``scan_out[15]``)
+     - 27.1 (``scan_out[15]``)
 
 The differences are largest at the outputs, because the model takes their
 clock-to-output arcs from the late analysis alone, so that at an output its
-hold slack exceeds flat timing by up to 20.9 ps at SS even without derates.
+hold slack exceeds flat timing by up to 20.6 ps at SS even without derates.
 The margins were measured with the model's arcs as written. Derates that the
 chip's analysis applies to the model's instance were not measured and must
 not be counted toward the margins. The six reset ports are outside the
 margins. The block bounds them by ``set_max_delay -ignore_clock_latency``,
 which a Liberty check arc cannot carry, so through the model their setup
-slack is 74 to 138 ps higher than flat timing gives, and the chip must bound
+slack is 72 to 134 ps higher than flat timing gives, and the chip must bound
 them as the block's SDC does.
 
 The hand-off SDCs give each port delay from the clock's edge at its pin.
@@ -388,7 +395,7 @@ Scan
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Each
 chain holds the flops of one clock domain only, so it needs no lockup latch,
-and is shifted by that domain's clock pin. The chains of r12a, as
+and is shifted by that domain's clock pin. The chains of r13a, as
 restitched after the clock tree, are listed below. They hold 10,280 flops.
 
 .. list-table::
@@ -420,12 +427,12 @@ location after placement, as ``flow/scan_stitch.tcl`` does and section 15 of
 the Argyle-SER link layer specification gives. Once the clock tree is built,
 ``flow/scan_reorder.tcl`` stitches each chain again in the order of the tree's
 leaves, with the same flops in every chain. The project's scan shift
-simulation passed every chain of r12a's final netlist in that order. The
+simulation passed every chain of r13a's final netlist in that order. The
 SRAMs stay enabled in ``shift`` with controls that come from the flops being
 shifted, so their contents are not kept across a scan shift.
 
 The shift SDC holds ``scan_en`` at the scan flops' SE pins rather than at
-its port, so that the clock passes through the 135 clock gates. On r12a's
+its port, so that the clock passes through the 135 clock gates. On r13a's
 database the project's gated-register report found all 4,862 registers
 behind them timed in ``shift`` at SS and FF, 624 of them in each lane.
 
@@ -440,7 +447,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as M7 straps
 over the full height of the core. The table below gives them as they are in
-the abstract of r12a.
+the abstract of r13a.
 
 .. list-table::
    :header-rows: 1
@@ -475,11 +482,11 @@ allotted to the block's grid, from its M7 pins to the cell rails, and the
 chip's share is the other 9.9 mV at 0.63 V, for its grid down to the block's
 M7 pins.
 
-In run r12a the sign-off found a worst drop of 6.62 mV on VSS and 6.42 mV on
-VDD, at 56.49 mW from the activity of the sustained workload at TT. The VSS
-drop is 0.946% of the 0.70 V at which the sign-off analyses the grid and
-1.05% of 0.63 V, within the 9.0 mV allotted to the block. The worst point of
-both rails is the SRAM clock buffer ``clkbuf_sram_6`` at (98.4, 111.5) um,
+In run r13a the sign-off found a worst drop of 6.89 mV on VSS and 6.66 mV on
+VDD, at 56.31 mW from the activity of the sustained workload at TT. The VSS
+drop is 0.984% of the 0.70 V at which the sign-off analyses the grid and
+1.09% of 0.63 V, within the 9.0 mV allotted to the block. The worst point of
+both rails is the SRAM clock buffer ``clkbuf_sram_6`` at (98.5, 111.5) um,
 at the north end of the island's middle channel. The power includes 37.1 mW
 for the SRAMs, from their typical-only view (section 9).
 
@@ -500,23 +507,24 @@ behavioural, with no delays.
 What is open
 ============
 
-Release 1.2 is signed off in run r12a, with the pending list empty and the
+Release 1.3 is signed off in run r13a, with the pending list empty and the
 release bars, after the record of its first sign-off was committed. It
 ended::
 
    SIGNOFF PASS argyle_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check passed 21 of 21 figures.
+The record check passed 21 of 21 items, 19 of them the recorded figures.
 
-Every one of the project's own scripts passed on the build of r12a: the
-four-state simulation, the Gray-bus report (worst 154.2 ps,
-spread 49.3 ps, against 500 ps and 150 ps), the clock-tree report (section
+Every one of the project's own scripts passed on the build of r13a: the
+four-state simulation, the Gray-bus report (worst 154.3 ps,
+spread 50.0 ps, against 500 ps and 150 ps), the clock-tree report (section
 3), the acknowledgment latency report (53.4 ns of 58.4 ns at a frame boundary
-on the RTL and the final netlist), the cell mix report (5.98% SLVT at
-placement, against 25%) and the scan shift simulation (16 chains, 10,280
-flops).
+on the RTL and the final netlist), the gated-register report (section 7),
+the cell mix report (6.71% SLVT at placement, against 25%), the scan shift
+simulation (16 chains, 10,280 flops) and the proof of the elastic-buffer
+reset handshake.
 
-The table below gives the sign-off's figures of r12a against their limits.
+The table below gives the sign-off's figures of r13a against their limits.
 
 .. list-table::
    :header-rows: 1
@@ -524,41 +532,44 @@ The table below gives the sign-off's figures of r12a against their limits.
 
    * - Item
      - Limit
-     - Run r12a
+     - Run r13a
    * - Setup, ``func`` at SS
      - at least 0 ps
-     - +106.5 ps
+     - +90.1 ps
    * - Setup, ``shift`` at SS
      - at least 0 ps
-     - +321.2 ps
+     - +320.5 ps
    * - Hold, both modes
      - at least 0 ps
-     - +23.7 ps at SS, +16.0 ps at TT, +5.7 ps at FF
+     - +19.2 ps at SS, +13.3 ps at TT, +7.0 ps at FF
    * - Data slew
      - 320 ps
-     - worst 280.4 ps at SS and 289.2 ps at FF
+     - worst 292.9 ps at SS and 304.7 ps at FF
    * - Capacitance
      - 23.0 fF
-     - worst 14.7 fF at SS and 16.5 fF at FF
+     - worst 15.8 fF at SS and 18.2 fF at FF
    * - Static IR drop, each rail
      - 3%
-     - 0.946% (section 8)
+     - 0.984% (section 8)
    * - DRC, LVS and router
      - none
      - 0 DRC errors, 7 of 7 LVS checks passed, 0 router violations
 
-The block has 54,733 placed cells, of which 1,722 are hold buffers. The
+The block has 54,699 placed cells, of which 1,710 are hold buffers. The
 items below are open.
+
+* 512 of the ``stream_in`` and ``stream_out`` pins lie 0.048 or 0.096 um
+  east of their place in release 1.2, and the SRAMs 0.054 um, with the same
+  scripts. The chip must take the abstract of release 1.3. The cause was
+  not traced.
 
 * The SRAM model of section 9. Every timing and power figure that passes
   through an SRAM rests on the typical view, and the block must be timed
-  again when views of its own at each corner replace it. The least hold
-  slack at FF, 5.7 ps, is such a path, from ``u_framer.write_data[53]_reg``
-  to the write data of the SRAM of bank 2.
+  again when views of its own at each corner replace it.
 * The timing model carries no OCV, so the chip's analysis must apply the
   margins of section 6 and bound the reset ports as the block's SDC does.
-* The DRC deck ran on 59 of the die's 294 windows, and its 26,227 markers in
-  17 rules that stock blocks also break were not judged. The kit has no LVS
+* The DRC deck ran on 59 of the die's 294 windows, and its 26,687 markers in
+  16 rules that stock blocks also break were not judged. The kit has no LVS
   deck, so LVS traced the metal and vias of the GDS to the cells' pins and
   extracted no device. Both took the SRAMs as their LEF pins.
 * The sign-off's comparison of the netlist with the RTL proves every
@@ -573,10 +584,12 @@ items below are open.
 Speed grade 17 GBd
 ==================
 
-The 17 GBd grade builds the sources of release 1.2 with ``core_clk`` at
-0.941 ns (1.0625 GHz). It keeps the function, ports, registers, outline and
-pins of release 1.2, so the die and the pin map of section 2 hold for it and
-the chip's floorplan needs no change between the grades. Its floorplan,
+The 17 GBd grade builds the sources of release 1.3 with ``core_clk`` at
+0.941 ns (1.0625 GHz). It keeps the function, ports, registers and outline
+of release 1.3, with its pins on the edges, layers and order of section 2.
+Their exact places come from its own layout, as those of release 1.3 moved
+against release 1.2, and ``make s17-compare-pins`` compares them once the
+grade is built. Its floorplan,
 power grid and scan are built by the same scripts. The grade is not signed
 off.
 
@@ -628,7 +641,7 @@ grades, and the time left inside the block for the ``core_clk`` ports
 shrinks with the period.
 
 The grade's timing model, port slacks, clock arrivals and power come only
-from a sign-off run of the grade on the sources of release 1.2, which has
+from a sign-off run of the grade on the sources of release 1.3, which has
 not been made. The figures below are not measured. The grade's one build,
 run s17a, was made from the sources of release 1.1 and did not pass its
 sign-off, so none of its figures is given here.

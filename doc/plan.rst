@@ -1207,7 +1207,7 @@ The acknowledgment latency report (``make nak-latency-report``) times every
 NAK of that sweep at each stage register, over eight seeds, on the RTL and
 on the final netlist, and judges the worst sample that met a frame boundary,
 less any core cycles spent waiting for one. On the RTL and the final
-netlist of release 1.2, run r12a, it gave 53.4 ns, or 3 ``bc_clk`` cycles
+netlist of release 1.3, run r13a, it gave 53.4 ns, or 3 ``bc_clk`` cycles
 and 15.0 core cycles, against 58.4 ns, as on every earlier release
 (runs/acceptance_reports.rst). That is the stage
 count above with the synchronizer's best phase; the report does not simulate
@@ -1618,8 +1618,8 @@ from its bumps down to those pins adds a drop of its own, so the block's
 figure is only part of the 3%.
 
 The analysis adds 1.8 mW to each SRAM's own power, and the logic power comes
-from the activity of the sustained workload run. The figures of run r12a, the
-signed-off build of release 1.2, are given below.
+from the activity of the sustained workload run. The figures of run r13a, the
+signed-off build of release 1.3, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1629,23 +1629,23 @@ signed-off build of release 1.2, are given below.
      - Total power (mW)
      - Worst VDD drop (mV)
      - Worst VSS drop (mV)
-   * - Sign-off, run r12a (TT, 0.7 V)
-     - 56.49
-     - 6.42 (0.917%)
-     - 6.62 (0.946%)
+   * - Sign-off, run r13a (TT, 0.7 V)
+     - 56.31
+     - 6.66 (0.952%)
+     - 6.89 (0.984%)
 
 The limit is shared out between the levels. Of the 18.9 mV that 3% allows at
 the 0.63 V SS supply, 9.0 mV is allotted to the block's grid and 9.9 mV at
 0.63 V to the chip's grid above the block's M7 pins. Their sum is also within
-the 21 mV of 0.7 V. In run r12a the block's grid drops 6.62 mV, 0.946% of
-0.7 V and 1.05% of 0.63 V, within the 9.0 mV allotted to it.
+the 21 mV of 0.7 V. In run r13a the block's grid drops 6.89 mV, 0.984% of
+0.7 V and 1.09% of 0.63 V, within the 9.0 mV allotted to it.
 
-The worst point of both rails in r12a is the SRAM clock buffer
-``clkbuf_sram_6`` at (98.4, 111.5) um, at the north end of the island's
+The worst point of both rails in r13a is the SRAM clock buffer
+``clkbuf_sram_6`` at (98.5, 111.5) um, at the north end of the island's
 middle channel, where the M1 and M2 rails are short pieces between the
 macros.
 
-The flow's own final report reads 118 mV on r12a's database. It computes
+The flow's own final report reads 105 mV on r13a's database. It computes
 power at the slow corner with propagated default activity, which in run
 routed-2 put 16 mW into a 10 x 5 um patch of the CRC-32 logic, so its drop
 figure is not a measure of the grid.

@@ -194,8 +194,13 @@ spread 50.0 ps), clock trees (worst skew 43.6 ps, insertion 285.0 ps), NAK
 latency (53.4 ns on the RTL and the final netlist), registers behind clock
 gates in shift (135 gates, 4,862 registers), cell mix (6.71% SLVT placed),
 scan shift (16 chains, 10,280 flops) and the proof of the reset handshake
-(54 s). The record was committed at 9736983. RELEASE_SENTENCE The table
-below compares the sign-off's figures with those of release 1.2.
+(54 s). The record was committed at 9736983, the clone brought to that
+commit, and ``signoff run signoff/argyle_ser.toml --release`` on the same
+build ended::
+
+   SIGNOFF PASS argyle_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing 21 of 21 figures. The table below compares the sign-off's figures with those of release 1.2.
 
 =============================  ==================  ==================
 Figure                         1.2, run r12a       1.3, run r13a
@@ -246,6 +251,13 @@ the margins of flow/model_margin.txt (30 and 50 ps, 20 and 30 ps).
   which was not run end to end for r13a.
 * The last-round Vt swap was tried on one database only and did not act
   in r13a.
+* 512 of the ``stream_in`` and ``stream_out`` pins lie 0.048 or 0.096 um
+  east of their place in r12a, and the SRAMs 0.054 um
+  (scripts/compare_lef_pins.py on the two abstracts: names, order, layers
+  and directions equal, 512 shapes moved). The cause was not traced.
+* Hold buffers are counted on the final database as the instances named
+  ``hold*`` (1,710). The flow logs' "Inserted" lines add up to 1,699; the
+  difference was not traced.
 * The timing model's margins rest on the views of one run; derates that
   the chip's analysis applies to the model's instance were not measured.
 * The gate-level runs of the new bench case ran only inside the
